@@ -5,9 +5,9 @@ SIGNOFF ?= signoff
 CONFIG := signoff/huasco_tile.toml
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test lint bench test-cases test-function test-flow test-early
+.PHONY: all test lint bench test-cases test-function test-flow test-early signoff
 
-all: test
+all: gds views
 
 # The test command: function checks, the flow through global placement, and the
 # early sign-off of the placed database
@@ -40,7 +40,20 @@ test-flow:
 test-early: test-flow
 	$(SIGNOFF) run $(CONFIG) --early build/flow/global_place/huasco_tile.odb --out build/signoff/early -j 8
 
+# Rebuild the tile to GDS and views, then run the whole sign-off and the project's own
+# checks. Every part runs even when an earlier one fails, and the summary names each
+# failure. It runs outside CI.
+SIGNOFF_OWN_CHECKS := check-targets check-scan-shift check-four-state
+signoff:
+	$(MAKE) gds views
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/huasco_tile -j 8 || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off and own checks passed"
+
 -include model/model.mk
 -include flow/flow.mk
 -include flow/cts.mk
+-include flow/route.mk
 -include scripts/checks/checks.mk

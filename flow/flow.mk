@@ -8,7 +8,7 @@ FLOW_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
   WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_RTL))"
 FLOW_STAGE_COMMON := flow/common.tcl flow/settings.tcl constraints/huasco_tile.sdc constraints/tile_timing.sdc build/tech/tech.tcl
 
-.PHONY: tech synth floorplan taps pdn scan global_place repair detail_place place ci-flow flow-check flow-check-placed flow-image FORCE
+.PHONY: tech synth floorplan taps pdn scan global_place repair stitch detail_place place ci-flow flow-check flow-check-placed flow-image FORCE
 
 # Rewrite a stage's input hash only when the content of its inputs changes, so that
 # make follows content and a stage reruns only when something it reads has changed
@@ -62,6 +62,7 @@ pdn: $(FLOW_DIR)/pdn/huasco_tile.odb
 scan: $(FLOW_DIR)/scan/huasco_tile.odb
 global_place: $(FLOW_DIR)/global_place/huasco_tile.odb
 repair: $(FLOW_DIR)/repair/huasco_tile.odb
+stitch: $(FLOW_DIR)/stitch/huasco_tile.odb
 detail_place: $(FLOW_DIR)/detail_place/huasco_tile.odb
 place: detail_place
 
@@ -85,7 +86,8 @@ $(eval $(call flow_odb_stage,pdn,taps))
 $(eval $(call flow_odb_stage,scan,pdn))
 $(eval $(call flow_odb_stage,global_place,scan,flow/pins.tcl))
 $(eval $(call flow_odb_stage,repair,global_place))
-$(eval $(call flow_odb_stage,detail_place,repair))
+$(eval $(call flow_odb_stage,stitch,repair))
+$(eval $(call flow_odb_stage,detail_place,stitch))
 
 # Floorplan and scan targets of the placed design
 flow-check: $(FLOW_DIR)/global_place/huasco_tile.odb

@@ -20,3 +20,11 @@ set scan_chains 16
 set signal_layers {M1 M7}
 set min_routing_layer M2
 set max_routing_layer M7
+
+# Global routing and repair
+set route_adjustment 0.25
+set hold_margin 10
+
+# Final stage
+set final_fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

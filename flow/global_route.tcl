@@ -1,0 +1,35 @@
+# Global routing and repair on its parasitics
+
+source flow/common_tree.tcl
+set stage_dir [file dirname $::env(FLOW_OUTPUT)]
+
+# Signal and clock layers, with the platform's track adjustment
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+pin_access
+global_route -congestion_report_file $stage_dir/congestion.rpt -congestion_iterations 100 -verbose
+
+# Repair slew and capacitance, then setup at SS and hold at FF on routed wire
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_timing.rpt
+
+# Check the legal placement and connect the new cells
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_corner_timing $stage_dir/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+report_design_area
+
+write_guides $stage_dir/route.guide
+write_db $::env(FLOW_OUTPUT)
