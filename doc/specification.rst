@@ -848,6 +848,61 @@ carry the current sideways from the bump sites to the whole tile.
    * - standard cells
      - to be measured with the activity of the workload run
 
+Bump sites
+~~~~~~~~~~
+
+The supply enters through a flip-chip array of micro-bumps at 40 um pitch in x and y,
+with VDD and VSS alternating like a checkerboard. Each rail's sites are therefore 56.6 um
+apart on the diagonals and 80 um apart along a row or a column. This is the pitch of a
+die bonded face down on a silicon interposer. A C4 array at 130 um or more would leave
+about one site of each rail over the tile, and the kit's thin M9, with no thicker layer
+above it, would have to carry the whole tile's current to it. The tile's signals all
+stay on the die, so every site over the tile carries a supply.
+
+Where the tile falls in the chip's array is not fixed yet. Sign-off takes the array
+centred on the tile, which places 15 sites over it, the fewest of any alignment (other
+alignments place 18 to 24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - site columns, x
+     - 35.965, 75.965, 115.965, 155.965, 195.965 um
+   * - site rows, y
+     - 38.03, 78.03, 118.03 um
+   * - VDD sites
+     - 7, where column and row numbers (from 0) add up to an odd number, the centre
+       site included
+   * - VSS sites
+     - 8, the four corner sites included
+   * - pad
+     - 16 um circle
+   * - feed points
+     - 82 on VDD, 87 on VSS
+
+Each site feeds its rail on the M9 straps under its pad. A rail's M9 straps are 10.8 um
+apart, so every pad covers one or two of them. The feed points lie on the centre line of
+each covered strap, at most 2 um apart. After any change to the grid, you regenerate
+them from the grid stage's database, and you check them against the routed one:
+
+.. code-block:: text
+
+   openroad -threads 2 -python -exit scripts/power/bump_sources.py \
+       build/flow/pdn/huasco_tile.odb --write signoff/huasco_tile.toml
+   openroad -threads 2 -python -exit scripts/power/bump_sources.py \
+       build/flow/final/huasco_tile.odb --check signoff/huasco_tile.toml
+
+The first command rewrites the generated part of the sign-off configuration's
+``[power]`` table. Both stop with an error if a pad covers no strap of its rail or a
+point lies on no wire of its rail. With ``--phase DX DY`` you can shift the array from
+the tile's centre to try another alignment.
+
+Power for the drop is taken at SS, the corner of the limit, on the final netlist with
+extracted parasitics and the activity of the whole workload run (``+test=workload``),
+and the SRAMs add the figures in `IR drop`_.
+
 Size
 ----
 
