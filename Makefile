@@ -56,4 +56,6 @@ signoff:
 -include flow/flow.mk
 -include flow/cts.mk
 -include flow/route.mk
+-include flow/views.mk
+-include scripts/checks/targets.mk
 -include scripts/checks/checks.mk
