@@ -161,8 +161,11 @@ With ``clock_tree_synthesis`` the binary H-tree put six buffers between the root
 gates, and the builder moved the buffer that drives its root net to the centre, so a
 trunk that ends halfway was not kept. ``-sink_clustering_size 30`` ran in this build
 without STA-0562. The stepping down did not lower the skew, because the earliest sinks
-sit behind early leaves, not behind fast gates. Leaf-level balancing and a trunk
-estimated on M6/M7 are the next changes to try.
+sit behind early leaves, not behind fast gates. A trial that also stepped the early
+leaf buffers down (``BUFx16f`` to ``BUFx6f``, up to the 95th percentile of the leaf
+outputs) made the tree worse, with 387.0 ps of insertion and 115.3 ps of skew, so it is
+not in the stage. Balancing by moving loads between leaves, and a trunk estimated and
+routed on M6/M7, are the changes left to try.
 
 Failed or unchecked
 -------------------
