@@ -1,4 +1,4 @@
-# Clock tree
+# Clock tree with cloned gates
 
 source build/tech/tech.tcl
 source flow/settings.tcl
@@ -18,6 +18,7 @@ puts "cts: reading $flow_input"
 read_db $flow_input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set start_time [clock seconds]
 
 # Read the constraints, and stop on any name that matches nothing
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/huasco_tile.sdc"}]
@@ -38,19 +39,161 @@ source $rc_script
 set_wire_rc -clock -layer M5
 set_dont_use $place_dont_use
 
-# Take the SRAM clock pins off the clock, so that the tree builder puts them on no
-# macro tree of their own. They are hung on the register tree after it is built.
-set clock_net [$block findNet clk]
-set macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
+# Split a list of {iterm x y} into compact groups of at most size members and at most
+# span across (width plus height, in dbu), by cutting the longer side of the bounding box
+# at the matching rank
+proc split_sinks {points size {span 0}} {
+  set count [llength $points]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {($count + $size - 1) / $size}]
+  if {$parts <= 1 && $span > 0 && $count > 1 && $width + $height > $span} {
+    set parts 2
+  }
+  if {$parts <= 1} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {int(round(double($count) * $first_parts / $parts))}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+            [split_sinks [lrange $sorted $cut end] $size $span]]
+}
+
+proc pin_points {iterms} {
+  lmap iterm $iterms {
+    set box [$iterm getBBox]
+    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   }
 }
-foreach iterm $macro_clock_pins {
-  $iterm disconnect
+
+# Place an instance centred on the mean of a group of pins
+proc place_at_group {inst group} {
+  set count [llength $group]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / $count}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
 }
-puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off clk"
+
+# Sort the loads of clk into SRAM clock pins, clock gates and flip-flops
+set clock_net [$block findNet clk]
+set macro_clock_pins {}
+set gates {}
+set registers {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } else {
+    lappend registers $iterm
+  }
+}
+puts "cts: clk drives [llength $registers] flip-flops, [llength $gates] clock gates and\
+      [llength $macro_clock_pins] SRAM clock pins"
+
+# Clone each clock gate once for every group of its flip-flops, placed at the group. The
+# gates then drive their flip-flops with no tree between, so gated and free registers sit
+# at the same depth and need no delay chain to balance them. Every gate starts at full
+# drive and is slowed later where it is early. The span limit splits the groups of gates
+# whose flip-flops are scattered.
+set gate_group_size 24
+set group_span [expr {30 * $dbu}]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set clone_count 0
+set last_stage_cells $gates
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [split_sinks [pin_points $loads] $gate_group_size $group_span]
+  $gate swapMaster $gate_master
+  place_at_group $gate [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach point $group {
+      [lindex $point 0] connect $clone_net
+    }
+    place_at_group $clone $group
+    lappend last_stage_cells $clone
+    incr clone_count
+  }
+}
+puts "cts: $clone_count clock gate clones, at most $gate_group_size flip-flops a gate"
+
+# Give the free flip-flops a buffer for each group, so that they sit one cell below the
+# tree as the gated ones do
+set group_master [[ord::get_db] findMaster BUFx5_ASAP7_75t_L]
+set free_group_size 24
+set index 0
+foreach group [split_sinks [pin_points $registers] $free_group_size $group_span] {
+  incr index
+  set buffer [odb::dbInst_create $block $group_master "clk_group_$index"]
+  [$buffer findITerm A] connect $clock_net
+  set group_net [odb::dbNet_create $block "clk_group_${index}_out"]
+  $group_net setSigType CLOCK
+  [$buffer findITerm Y] connect $group_net
+  foreach point $group {
+    [lindex $point 0] connect $group_net
+  }
+  place_at_group $buffer $group
+  lappend last_stage_cells $buffer
+}
+puts "cts: $index group buffers for the free flip-flops"
+
+# Give each SRAM a buffer just outside the edge that holds its clock pins, so that the
+# tree ends next to the pins and not on a long leaf net
+set macro_buffer_name BUFx16f_ASAP7_75t_L
+set macro_buffer [[ord::get_db] findMaster $macro_buffer_name]
+set macro_pins_by_inst {}
+foreach iterm $macro_clock_pins {
+  dict lappend macro_pins_by_inst [[$iterm getInst] getName] $iterm
+}
+set gap [expr {int($macro_halo * $dbu) + 2 * [$macro_buffer getHeight]}]
+dict for {name iterms} $macro_pins_by_inst {
+  set macro [[lindex $iterms 0] getInst]
+  set macro_box [$macro getBBox]
+  set points [pin_points $iterms]
+  set x [lindex $points 0 1]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / [llength $points]}]
+  if {abs($x - [$macro_box xMax]) < abs($x - [$macro_box xMin])} {
+    set buffer_x [expr {[$macro_box xMax] + $gap}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - $gap - [$macro_buffer getWidth]}]
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer "[$macro getName]_clock_buffer"]
+  $buffer setLocation $buffer_x [expr {$y - [$macro_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $clock_net
+  set macro_net [odb::dbNet_create $block "[$macro getName]_clock"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  foreach iterm $iterms {
+    $iterm connect $macro_net
+  }
+  puts [format "cts: %s clock buffer at (%.1f, %.1f)" [$macro getName] \
+          [expr {$buffer_x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # Find the clock pin and the tile centre
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
@@ -61,13 +204,12 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# Place the trunk: a buffer under the pin, one halfway and the root at the centre
+# Place the trunk: a buffer under the pin and the root at the centre. A buffer halfway
+# made the trunk slower on M5, since each stage costs more than the wire it saves.
 set trunk_start_x [expr {$pin_x - 3 * $dbu}]
 set trunk_start_y [expr {$pin_y - 4 * $dbu}]
 set trunk_points [list \
   [list clk_trunk_pin BUFx12_ASAP7_75t_L $trunk_start_x $trunk_start_y] \
-  [list clk_trunk_mid $cts_root_buffer [expr {($trunk_start_x + $centre_x) / 2}] \
-     [expr {($trunk_start_y + $centre_y) / 2}]] \
   [list clk_trunk_root $cts_root_buffer $centre_x $centre_y]]
 foreach point $trunk_points {
   lassign $point name master_name x y
@@ -100,69 +242,124 @@ foreach point $trunk_points {
 }
 set root_net $driven_net
 
-# Move every sink of clk to the root at the centre
-foreach iterm $sinks {
-  $iterm connect $root_net
+# Build the tree from the leaves up. Each level groups the inputs below it into compact
+# groups and drives each group from a buffer at its centre, until the root at the centre
+# drives the last few. The tree is built here and not by clock_tree_synthesis, whose
+# binary H-tree put six buffers between the root and the gates.
+proc build_level {loads size master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inputs {}
+  set index 0
+  foreach group [split_sinks $loads $size] {
+    incr index
+    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+    set net [odb::dbNet_create $block "${prefix}_${index}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach point $group {
+      [lindex $point 0] connect $net
+    }
+    place_at_group $buffer $group
+    lappend inputs [lindex [pin_points [list [$buffer findITerm A]]] 0]
+  }
+  puts "cts: $index buffers of $master_name at level $prefix"
+  return $inputs
 }
-puts "cts: [llength $sinks] clk loads moved to [$root_net getName]"
+set tree_levels {
+  clk_leaf   BUFx16f_ASAP7_75t_L 10
+  clk_branch BUFx24_ASAP7_75t_L  8
+}
+set loads [pin_points $sinks]
+foreach {prefix master_name size} $tree_levels {
+  set loads [build_level $loads $size $master_name $prefix]
+}
+set loads [build_level $loads [expr {([llength $loads] + 3) / 4}] $cts_root_buffer clk_quadrant]
+foreach point $loads {
+  [lindex $point 0] connect $root_net
+}
+puts "cts: [llength $loads] quadrant buffers on [$root_net getName]"
 
-# Build the H-tree below the root and the array clock trees. The trunk nets have no
-# sinks, so the builder leaves them as they are. The root's default rule is left off,
-# because repair_timing can stop on it with ODB-0445.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -apply_ndr none
-report_cts
-
-# Hang each SRAM clock pin on the nearest leaf buffer of the register tree. Only
-# buffers reached from the root through buffers count, so that no SRAM lands behind a
-# clock gate or on an array clock.
-set leaf_buffers {}
-set nets [list $root_net]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set drives_register 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
+# Balance the last stage. Gates and group buffers that drive few flip-flops are fast, so
+# the earliest of them are stepped down in size until they come within a few ps of the
+# late ones. The steps stay in LVT, so that the tree tracks from SS to FF. A gate keeps at
+# least one drive unit for six flip-flops, to hold the clock-pin slew.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ladders {
+  ICG {ICGx5_ASAP7_75t_L 5 ICGx4_ASAP7_75t_L 4 ICGx3_ASAP7_75t_L 3 ICGx2_ASAP7_75t_L 2
+       ICGx1_ASAP7_75t_L 1}
+  BUF {BUFx5_ASAP7_75t_L 5 BUFx4_ASAP7_75t_L 4 BUFx3_ASAP7_75t_L 3 BUFx2_ASAP7_75t_L 2}
+}
+set last_stage {}
+foreach inst $last_stage_cells {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set output GCLK
+    set ladder [dict get $ladders ICG]
+  } else {
+    set output Y
+    set ladder [dict get $ladders BUF]
+  }
+  set count [expr {[llength [[[$inst findITerm $output] getNet] getITerms]] - 1}]
+  dict set last_stage [$inst getName] [list $output $ladder $count]
+}
+set arrivals {}
+dict for {name entry} $last_stage {
+  lassign $entry output
+  dict set arrivals $name [get_property [get_pins "$name/$output"] arrival_max_rise]
+}
+set sorted [lsort -real [dict values $arrivals]]
+set target [lindex $sorted [expr {int(0.99 * ([llength $sorted] - 1))}]]
+set balance_margin 4
+for {set round 1} {$round <= 5} {incr round} {
+  set stepped 0
+  dict for {name entry} $last_stage {
+    lassign $entry output ladder count
+    if {[dict get $arrivals $name] >= $target - $balance_margin} continue
+    set inst [$block findInst $name]
     set master_name [[$inst getMaster] getName]
-    if {$master_name in $cts_buffers || $master_name eq $cts_root_buffer} {
-      set output_net [[$inst findITerm Y] getNet]
-      if {$output_net ne "NULL"} {
-        lappend nets $output_net
+    set position [lsearch -exact $ladder $master_name]
+    if {$position < 0 || $position + 2 >= [llength $ladder]} continue
+    set next_name [lindex $ladder [expr {$position + 2}]]
+    if {[lindex $ladder [expr {$position + 3}]] * 6 < $count} continue
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$next_name] 0]
+    set arrival [get_property [get_pins "$name/$output"] arrival_max_rise]
+    if {$arrival > $target} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master_name] 0]
+      dict set last_stage $name [list $output {} $count]
+      continue
+    }
+    dict set arrivals $name $arrival
+    incr stepped
+  }
+  puts [format "cts: balance round %d to %.1f ps, %d cells stepped down" $round $target $stepped]
+  if {!$stepped} break
+}
+
+# Build the array clock trees. The builder only buffers the nets that it is given, so the
+# nets behind the array clocks' own gates are listed too.
+set array_nets {adc0_clk adc1_clk}
+foreach name {adc0_clk adc1_clk} {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      set gated_net [[$inst findITerm GCLK] getNet]
+      if {$gated_net ne "NULL"} {
+        lappend array_nets [$gated_net getName]
       }
-    } elseif {[string match *DFF* $master_name] || [string match SDF* $master_name]} {
-      set drives_register 1
     }
   }
-  if {$drives_register} {
-    lappend leaf_buffers [[$net getFirstOutput] getInst]
-  }
 }
-puts "cts: [llength $leaf_buffers] leaf buffers on the register tree"
-foreach iterm $macro_clock_pins {
-  set pin_box [$iterm getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest ""
-  set best 1e12
-  foreach inst $leaf_buffers {
-    lassign [$inst getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $inst
-    }
-  }
-  set net [[$nearest findITerm Y] getNet]
-  $iterm connect $net
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-          [[$iterm getMTerm] getName] [$net getName] [expr {$best / double($dbu)}]]
-}
+puts "cts: [llength $array_nets] array clock nets for the tree builder"
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -clk_nets [join $array_nets " "] -sink_clustering_enable -apply_ndr none
+report_cts
 
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement
+puts "cts: tree built after [expr {[clock seconds] - $start_time}] s"
 
 # Read the constraints again, so that the port budgets count from the mean arrival
 set ::clock_tree_built 1
@@ -172,10 +369,16 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Repair the enable nets, which now reach every clone of their gate
+repair_design
+report_worst_slack -max -digits 1
+
 # Repair setup at SS and hold at FF. The hold margin covers the gap between the
 # placement estimate and extracted wire.
 repair_timing -setup -verbose
+set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10 -verbose
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 # Legalize the repair and connect the supplies
 detailed_placement
@@ -206,3 +409,42 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 report_design_area
 
 write_db $::env(FLOW_OUTPUT)
+
+# Report the port registers' clk arrival against the mean arrival at each corner, with
+# the arrival taken midway between early and late as the port budgets take it. The
+# enables test_mode and scan_en reach every scan flip-flop, so they are left out here.
+lassign [::clock_arrival::measure clk] clock_name register_arrivals mean_arrivals
+set arrival_by_inst {}
+dict for {pin corners} $register_arrivals {
+  dict set arrival_by_inst [get_full_name [$pin instance]] $corners
+}
+set port_registers {}
+set input_ports [get_ports {net_rx_valid net_rx_head net_rx_class net_rx_flit* net_tx_credit* scan_in*}]
+set output_ports [get_ports {net_rx_credit* net_tx_valid net_tx_head net_tx_class net_tx_flit*
+  dac0_* dac1_* scan_out*}]
+foreach {side ports} [list -from $input_ports -to $output_ports] {
+  foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set inst_name [get_full_name [$pin instance]]
+      if {[dict exists $arrival_by_inst $inst_name]} {
+        dict set port_registers $inst_name 1
+      }
+    }
+  }
+}
+dict for {corner mean} $mean_arrivals {
+  set worst 0.0
+  set worst_name ""
+  foreach inst_name [dict keys $port_registers] {
+    set offset [expr {[dict get $arrival_by_inst $inst_name $corner] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name $inst_name
+    }
+  }
+  puts [format "cts: port registers at %s: %d on clk, mean clk arrival %.1f ps, worst offset %+.1f ps (%s)" \
+          $corner [dict size $port_registers] [expr {$mean * 1e12}] [expr {$worst * 1e12}] $worst_name]
+}
+puts "cts: $hold_buffers hold buffers"
+puts "cts: stage took [expr {[clock seconds] - $start_time}] s"
