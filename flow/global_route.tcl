@@ -18,7 +18,9 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_repa
 
 estimate_parasitics -global_routing
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {![info exists ::env(FLOW_SKIP_HOLD_REPAIR)]} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_timing.rpt
