@@ -55,14 +55,20 @@ check of its own where `signoff` has one.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, as CI runs it: regenerates the test cases and compares them, runs the bench, mutants and the rate goal in `signoff`, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make` | The tile from RTL to GDS and the hand-off views, each stage saving its database under `build/flow` |
+| `make test` | The test command, as CI runs it: regenerates the test cases and compares them, runs the bench, coverage, mutants and the rate goal in `signoff`, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make signoff` | Rebuilds the tile to GDS and views, runs the whole `signoff run signoff/huasco_tile.toml` and the own checks, and names every failure (outside CI) |
 | `make bench` | The bench on the RTL through `signoff` |
 | `make model` | The two Murphi protocol models and their broken variants (outside CI) |
-| `make place` | The flow through detailed placement, each stage saving its database under `build/flow` |
-| `make lint` | Verilator lint of the RTL |
+| `make place` | The flow through detailed placement: synthesis, floorplan, taps, grid, scan swap, global placement, repair, scan stitching, legalizing |
 | `make cts` | The clock tree stage and the own check of insertion delay and skew |
-| `make scan-stitch check-scan-shift` | Stitches the 16 scan chains on a copy of the placed database and flushes a pattern through each |
+| `make gds` | Global and detailed routing, fill and the stream-out to `build/flow/final/huasco_tile.gds` |
+| `make views` | LEF abstract, SS and FF Liberty (one corner a session, from an SDC without `set_driving_cell`), netlist, SPEF, SDC and the Vt mix of every stage, in `build/flow/views` |
+| `make eco` | A timing ECO on the routed database: repair with locked cells, incremental routing, fill and its own stream-out |
+| `make check-targets` | Own checks of the targets that `signoff` does not measure: starting utilization, zero SLVT at every stage, insertion delay and skew |
+| `make check-scan-shift` | Flushes a pattern through each of the 16 stitched scan chains |
 | `make check-four-state` | A four-state Icarus simulation of the synthesized netlist: no control output unknown after each reset |
+| `make lint` | Verilator lint of the RTL |
 
 `build/` is not committed. Every result is rebuilt from committed files.
 
