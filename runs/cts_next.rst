@@ -183,3 +183,21 @@ and it wrote no database. It also showed that with ``-clk_nets`` the nets behind
 clocks' gates get no tree (1,569 ps slew at their flip-flops) unless they are listed,
 which the stage now does. No routing, extraction or sign-off timing was run. The
 clock-pin slew at typical, the check's figures at FF and the Vt mix were not read.
+
+Taken into the flow
+-------------------
+
+Although it misses both limits, the stage replaced the first tree as ``flow/cts.tcl`` at
+b2f3fe4, because it halves the insertion overshoot and the hold buffers. ``make
+FLOW_DIR=build/flow2 cts`` then ran it on the scan-stitched placement of the RTL at
+9220a6f (8 threads, 595 s). The check gave 378.6 ps of insertion and 106.6 ps of skew
+(exit status 1), and the stage reported::
+
+   cts: clk        setup slow WNS 0.891509 ps  TNS 0.0 ps  failing endpoints 0
+   cts: clk        hold  fast WNS -34.205307 ps  TNS -2051.1 ps  failing endpoints 319
+   cts: port registers at slow: 424 on clk, mean clk arrival 333.7 ps, worst offset -27.1 ps
+   cts: 10869 hold buffers
+
+With the chains stitched, hold repair found 10,454 failing endpoints, most of them scan
+inputs, where a flip-flop's output drives the next scan input directly and any skew
+between the two leaves is a hold miss. It stopped with RSZ-0064 and 319 endpoints left.
