@@ -190,7 +190,7 @@ Taken into the flow
 Although it misses both limits, the stage replaced the first tree as ``flow/cts.tcl`` at
 b2f3fe4, because it halves the insertion overshoot and the hold buffers. ``make
 FLOW_DIR=build/flow2 cts`` then ran it on the scan-stitched placement of the RTL at
-9220a6f (8 threads, 595 s). The check gave 378.6 ps of insertion and 106.6 ps of skew
+38f770b (8 threads, 595 s). The check gave 378.6 ps of insertion and 106.6 ps of skew
 (exit status 1), and the stage reported::
 
    cts: clk        setup slow WNS 0.891509 ps  TNS 0.0 ps  failing endpoints 0
