@@ -119,7 +119,9 @@ First review
        in all. Clock gates drive their leaf clusters directly.
      - clock tree stage run, insertion delay and skew at SS over every flip-flop and
        macro clock pin
-     - not yet run: the clock tree is not built
+     - fails: 378.6 ps of insertion and 106.6 ps of skew at SS on the stitched
+       placement at 38f770b (``make cts``, runs/cts_next.rst), against 615.7 ps and
+       165.1 ps for the first tree
 
 Second review
 -------------
