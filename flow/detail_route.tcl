@@ -7,8 +7,8 @@ set stage_dir [file dirname $::env(FLOW_OUTPUT)]
 if {![grt::have_routes]} {
   error "detail_route: $flow_input has no global routes"
 }
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -drc_report_iter_step 5 -verbose 1
 
 # Stop on any net left open

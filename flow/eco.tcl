@@ -67,8 +67,8 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-detailed_route -output_drc $stage_dir/route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
