@@ -45,6 +45,26 @@ flip-flops, which have only an inverted output, and from the cores' memory engin
 (the specification's section "Size"). Figures that involve the SRAMs rest on their
 typical-only Liberty views and are estimates.
 
+## RTL freeze
+
+The RTL is frozen at 38f770b (the transmitter fix found by the four-state simulation).
+The placement and clock tree runs called for no further RTL change: the core clock
+paths that missed at legalized placement (-7.0 ps on 26 endpoints, ideal clocks) were
+closed by timing repair after the tree (+0.9 ps at SS, `make cts`), and the bench,
+coverage and mutants pass at that commit. A later RTL change needs a reason from a report, a review or a failing
+test.
+
+| Figure at freeze | Value | Source |
+|---|---|---|
+| Standard cells after synthesis | 96,006 (with the ten SRAMs) | `build/flow/synth/synth_stat.txt` |
+| Cell area after synthesis | 12,828.8 um2 | floorplan stage, LEF areas |
+| Macro area | 5,711.6 um2 (ten SRAMs) | floorplan stage |
+| Core outline at 54% utilization | 227.61 x 151.74 um (53.7% after rounding to whole rows) | floorplan stage |
+| Die outline | 231.93 x 156.06 um | floorplan stage |
+
+The outline is the one that the specification sizes for 54%, and is now a target of the
+design.
+
 ## Using the repository
 
 You need the tools of this machine: Verilator, Yosys with `read_slang`, OpenROAD and
