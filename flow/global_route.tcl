@@ -3,11 +3,8 @@
 source flow/common_tree.tcl
 set stage_dir [file dirname $::env(FLOW_OUTPUT)]
 
-# Signal and clock layers, with the platform's track adjustment. Clock nets stay on M4
-# and above, where their resistance is near the M5 estimate that the tree was built
-# for; on M2 and M3 the routed tree lost its balance and hold fell from -34 ps to -132 ps.
-set clock_min_routing_layer M4
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+# Signal and clock layers, with the platform's track adjustment
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 pin_access
 global_route -congestion_report_file $stage_dir/congestion.rpt -congestion_iterations 100 -verbose
