@@ -73,8 +73,8 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-# Fill again and write the database and the DEF before extraction
-filler_placement $final_fill_cells
+# Fill again in both flavours and write the database and the DEF before extraction
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 write_db $::env(FLOW_OUTPUT)

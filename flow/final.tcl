@@ -3,9 +3,11 @@
 source flow/common_tree.tcl
 set stage_dir [file dirname $::env(FLOW_OUTPUT)]
 
-# Fill the rows with filler cells only. Decap cells put in after routing can break
-# the spacing to routed wires.
-filler_placement $final_fill_cells
+# Fill the rows with filler cells only, in both flavours, since each row takes the
+# implant of its flavour. Decap cells put in after routing can break the spacing to
+# routed wires.
+set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
