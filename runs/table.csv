@@ -5,3 +5,4 @@ rtl_place,RTL at 7404c8c (87002 cells),detailed placement,2.8,0.0,1311.2,16.4 (S
 rtl_c530631,RTL at c530631 (95952 cells),detailed placement,-1.9,-1.9,1287.1,16.4 (SS ideal clocks),0.185 (global placement reverted),not run,20372 (design area),rtl_c530631.rst
 cts_first,RTL at c530631 (95952 cells),clock tree and repair,3.8 (SS),0.0,1160.9,9.0 (FF),not run,not run,21887 (design area),cts_first.rst
 cts_sram_buffers,RTL at c530631 (95952 cells),clock tree and repair,3.3 (SS),0.0,1160.9,8.7 (FF),not run,not run,21922 (design area),cts_first.rst
+route_first,RTL at 38f770b (96006 cells),final (routed; whole sign-off run),-56.0 (SS extracted),-479.4,974.6,-132.6 (FF extracted),0 (global route),0 (detailed route),21633 (design area),route_first.rst

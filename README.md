@@ -8,35 +8,43 @@ returned ADC codes, and applies scale, bias and a piecewise-linear activation in
 vector unit. The tile is built in ASAP7 at 800 MHz without SLVT cells, with ten SRAM
 macros, as one flat level.
 
-![Placed tile](runs/placed.png)
+![Routed tile](runs/routed.png)
 
-The picture is the placed design after detailed placement (runs/rtl_c530631.rst): the shared
-memory banks face each other in the middle of the south edge with their attribute
-SRAMs above them, the receive-buffer SRAMs stand on the north edge, and each core's
-instruction SRAM and register file stand at its outer edge.
+The picture is the routed and filled tile (runs/route_first.rst): the shared memory
+banks face each other in the middle of the south edge with their attribute SRAMs above
+them, the receive-buffer SRAMs stand on the north edge, and each core's instruction
+SRAM and register file stand at its outer edge.
 
 ## Status
 
-The RTL, the testbench, the protocol models, the constraints and the flow through
-detailed placement exist, and CI holds the bench, coverage, mutants, the rate goal, the
-flow through global placement and the early sign-off to their bars. A first clock tree
-and the scan chains exist beside the flow. Routing, GDS, hand-off views and a full
-sign-off run do not exist yet, so the tile is not signed off.
+The tile has been taken through every stage once: synthesis, floorplan, grid, scan
+swap, placement, repair, scan stitching, clock tree, global and detailed routing, fill,
+stream-out and the hand-off views, followed by a whole `signoff run`. It is not signed
+off. The misses of that run stand in `signoff/pending`, each with its figure, and the
+run is recorded in runs/route_first.rst and runs/table.csv. The main ones are the clock
+tree (over its insertion and skew limits), hold at FF on scan inputs, a few setup
+endpoints, and the netlist simulations, in which the bench's checks of the scan outputs
+and of quiet ports during shift hold for the RTL but not for the stitched netlist. The
+last also stops the power and drop checks, which need the workload to pass on the final
+netlist.
 
 | Target (the specification's) | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Core clock at SS with 5% OCV and 40 ps uncertainty, at placement | 1.25 ns, WNS no worse than -62 ps | WNS -1.9 ps, TNS -1.9 ps, ideal clocks, placement parasitics | runs/rtl_c530631.rst, RTL at c530631 |
-| Array clocks at placement | 2.5 ns | WNS +1287 ps (adc0_clk), +1308 ps (adc1_clk) | same run |
-| Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | `make test` in a fresh clone at 9220a6f |
-| Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 100% of lines and of branches; 28 of 30 and 20 of 20 | `make test` in a fresh clone at 9220a6f; runs/mutants.rst |
-| SLVT instances | 0 | 0 at synthesis, placement and the clock tree | `scripts/tech/vt_mix.tcl` at each flow stage |
-| Starting utilization | 54% | 53.7% after rounding to whole rows | floorplan check, runs/rtl_c530631.rst |
-| Standard cells | about 50,000 | 95,952 at synthesis, with `LANES` = 2 | runs/rtl_c530631.rst |
-| Insertion delay and skew of `clk` at SS | 350 ps, 80 ps | 615.7 ps and 165.1 ps, missed | runs/cts_first.rst, RTL at c530631 |
+| Core clock setup at SS, routed, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | WNS -56.0 ps on 18 endpoints (flow's own extraction) | final stage, runs/route_first.rst |
+| Hold at FF, routed | slack not negative | clk WNS -132.6 ps on 2,044 endpoints, most of them scan inputs; adc0_clk -20.0 ps | same run |
+| Array clocks setup at SS, routed | 2.5 ns | WNS +974.6 ps (adc0_clk), +813.8 ps (adc1_clk) | same run |
+| Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | `bash .ci/run` in a fresh clone at f3fc29f |
+| Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 100% of lines and of branches; 28 of 30 and 20 of 20 | same CI run |
+| Bench on the netlists | every run passes | synthesized netlist: 11 of 11; final netlist: 0 of 11 | whole sign-off run, runs/route_first.rst |
+| SLVT instances | 0 | 0 at synthesis, placement, clock tree and the final database | `make check-vt`, runs/route_first.rst |
+| Starting utilization | 54% | 53.7% after rounding to whole rows | `make check-utilization` |
+| Standard cells | about 50,000 | 96,006 at synthesis, with `LANES` = 2 | RTL freeze, below |
+| Insertion delay and skew of `clk` at SS | 350 ps, 80 ps | 378.6 ps and 106.6 ps, missed | `make cts`, runs/cts_next.rst |
+| Port registers against the mean `clk` arrival | sign-off's bound | worst -27.1 ps at SS, -18.3 ps at FF (placement parasitics) | same run |
+| Routing | no violation | 0 after detailed routing, 780,650 um of wire, nothing above M7 | runs/route_first.rst |
 | No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | runs/scan.rst, 9220a6f |
-| Scan chains | 16 | 16 stitched (14 on `clk`, one on each array clock); shift simulation passes on every chain | runs/scan.rst |
-| Static IR drop per rail | 3% | from the bump sites: not run yet; a rough estimate fed over every M9 strap gave 1.65% on VDD | runs/rtl_c530631.rst |
-| Setup and hold after routing, both modes, SS, TT, FF | met | not run yet | |
+| Scan chains | 16 | 16 stitched in flow order (13 x 1,302 + 1,303 on `clk`, 657 on each array clock); shift simulation passes on every chain | `make check-scan-shift`, runs/route_first.rst |
+| Static IR drop per rail | 3% | not measured: the power check needs the workload to pass on the final netlist | whole sign-off run |
 
 The design is one flat level, so its timing is flat. The cell count is 1.9 times the
 planned 50,000 with `LANES` at 2, the smallest value that meets the rate. The count
