@@ -5,7 +5,7 @@ This is the first pass of the tile through every stage: the RTL at 38f770b (the 
 RTL, 96,006 cells after synthesis), the scan chains stitched in flow order after
 repair, the clock tree of ``flow/cts.tcl`` with cloned gates (runs/cts_next.rst), global
 and detailed routing, fill and the stream-out, followed by the whole sign-off run. It
-was run with ``FLOW_SKIP_HOLD_REPAIR=1``, so hold was repaired after the tree only and
+was run with the flow at df92a55 and ``FLOW_SKIP_HOLD_REPAIR=1``, so hold was repaired after the tree only and
 not again at global route, for the reason below. Every stage ran on 8 threads up to
 global route and on 14 for detailed routing and after.
 
@@ -93,3 +93,60 @@ On the parasitics that the final stage extracted (read back for SS and for FF):
 The Vt mix of the final database has no SLVT instance (``vt_mix: PASS``). The design area
 stayed at 21,633 um2 (63% of the core) from global route on. A shift simulation of the
 stitched netlist (``make check-scan-shift``) passed on all 16 chains in 170 s.
+
+Sign-off
+--------
+
+``signoff run signoff/huasco_tile.toml --out build/signoff/huasco_tile -j 12 --record``
+read this database, its GDS and the synthesized netlist, built by the flow at df92a55
+(RTL at 38f770b), and took 2,078 s. Its verdict, with the failing items shortened::
+
+   FAIL  gatesim      11 of 22 items passed, 648 s
+   ERROR power        0 of 1 items passed, 707 s
+   ERROR ir           0 of 1 items passed, 707 s
+   FAIL  drc          3 of 5 items passed, 1354 s
+           fail rule/M6.W.2: 278 of 'Max. vertical width of M6 : 640nm'
+           fail rule/V7.M7.EN.1: 55 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+   FAIL  electrical   3 of 13 items passed, 973 s
+           fail slew/func/SS: 247 pins over; worst clk_quadrant_3/A 0.4282 ns (at most 0.32)
+   FAIL  slack        35 of 42 items passed, 983 s
+           fail setup/func/SS: -0.055973 ns; 18 of 41052 endpoints miss
+           fail hold/func/FF: -0.1326 ns; 2070 of 41041 endpoints miss
+   FAIL  clocks       17 of 22 items passed, 2078 s
+           fail port_skew/func/SS/clk: 0.10984 ns (at most 0.0625); 83 of 424 port registers over
+           fail slew/func/TT: 94.01 ps (at most 60); 70 of 19553 pins over
+   SIGNOFF FAIL huasco_tile (not signed off): 21 passed; failed: gatesim, power, ir, drc,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+lock, design, bench, coverage, mutants, size, structure, crossings, equiv, rtl,
+placement, macros, grid, routing, lvs, corners, parasitics, sdc, constrained,
+exceptions and goals passed. ``--record`` wrote runs/signoff.csv. The run's
+figures: 95,996 cells after synthesis, core 34,538 um2, cell area 15,780 um2, wire
+780,650 um, setup slack -56.0 ps, hold slack -132.6 ps, ``bench_mvm_cycles`` 79.89.
+
+The netlist simulations fail in every run on the final netlist, because the bench
+requires ``scan_out`` to stay 0 in functional mode and the ports to stay quiet while it
+runs shift mode with every reset asserted. Both hold for the RTL, where the scan
+outputs are tied low and nothing shifts, and neither holds for the stitched chains.
+The synthesized netlist passes all 11 runs. The workload run fails the same way, so
+power and drop were not measured. The DRC markers sit on the grid's M5 to M8 via
+stacks, whose M6 pads are 54 nm wide and 1.54 um tall under the 1.6 um M8 straps
+(VDD at 126.83, 116.66 um). The 16 rules that stock blocks also break (42,434 markers)
+are not judged, and the deck ran on 77 of the die's 384 windows.
+
+Every miss above is listed in signoff/pending with its figure. The own checks gave
+(``make check-targets``): starting utilization 53.68% (pass), no SLVT at synthesis,
+placement, clock tree and final (pass), insertion delay 378.6 ps and skew 106.6 ps
+(fail).
+
+Next pass
+---------
+
+- Gate each scan output with ``test_mode`` in the stitch stage, so that the stitched
+  netlist keeps the interface's functional-mode rule, and give the bench's shift-mode
+  quiet-port check a netlist counterpart that does not judge ports while chains shift.
+- Route the trunk, quadrant and branch nets of the tree on M6 and M7 with a wide rule,
+  and reorder each scan chain by clock leaf after the tree, then repair hold at global
+  route again.
+- Limit the M5 to M8 via stacks of the grid to M6 pads of at most 640 nm.
+- Recover the 18 setup endpoints by repair at global route, and by the ECO stage.

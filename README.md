@@ -45,6 +45,31 @@ netlist.
 | No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | runs/scan.rst, 9220a6f |
 | Scan chains | 16 | 16 stitched in flow order (13 x 1,302 + 1,303 on `clk`, 657 on each array clock); shift simulation passes on every chain | `make check-scan-shift`, runs/route_first.rst |
 | Static IR drop per rail | 3% | not measured: the power check needs the workload to pass on the final netlist | whole sign-off run |
+| Port registers against the mean `clk` arrival, routed | 5% of the period (62.5 ps) | up to 109.8 ps at SS, 83 of 424 over | whole sign-off run, runs/route_first.rst |
+| Clock-pin slew at TT | 60 ps | up to 94.0 ps on 70 of 19,553 pins | same run |
+| DRC | no class beyond a stock block's | 278 M6.W.2 and 55 V7.M7.EN.1 markers on the grid's M5 to M8 via stacks | same run |
+| LVS, equivalence, RTL match, crossings, structure | pass | pass | same run |
+
+## Sign-off
+
+The `signoff` command installed on this machine is the project's sign-off, and a tool
+that the project needs. Only its verdict SIGNOFF PASS signs the tile off. The project
+writes no check of its own where `signoff` has one; its own scripts cover the scan
+shift, the four-state reset simulation and the targets that `signoff` does not measure
+(starting utilization, zero SLVT at every stage, insertion delay and skew).
+
+The last whole run, `signoff run signoff/huasco_tile.toml`, read the tile built by the
+flow at df92a55 with the RTL at 38f770b, in both modes (`func`, `shift`) at SS, TT and
+FF, and ended SIGNOFF FAIL: gatesim, power, ir, drc, slack, clocks and electrical
+failed, and the other 21 checks passed (runs/route_first.rst). Each miss now stands in
+`signoff/pending` with its figure. No item is a fault of the command itself, so there
+is no `tool:` row.
+
+`make views` wrote the hand-off views of the same database: the LEF abstract, SS and
+FF Liberty (each in a session with only its corner loaded, from an SDC without
+`set_driving_cell`), the netlist, the SPEF, the SDC and the Vt mix of the synthesized,
+placed, clock-tree and routed netlists. The stages were run one by one with `make`;
+`make signoff` as a whole, from a clean checkout, has not been run yet.
 
 The design is one flat level, so its timing is flat. The cell count is 1.9 times the
 planned 50,000 with `LANES` at 2, the smallest value that meets the rate. The count
