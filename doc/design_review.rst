@@ -9,7 +9,10 @@ specification and the Huasco tile interface describe the fixed design.
 Each row names the testbench run (``+test=NAME``) or flow run that is to show the fix.
 The Result column gives the outcome of the bench in ``signoff run --only
 lock,design,bench,mutants,goals`` at commit 38c7d01, where all eleven runs passed and
-``bench_mvm_cycles`` was 79.89. Severity is
+``bench_mvm_cycles`` was 79.89. The whole sign-off run of the first routed tile (RTL at
+38f770b, runs/route_first.rst) passed the same eleven runs on the RTL and on the
+synthesized netlist, and failed them on the final netlist for the scan-output check
+that it lists. Severity is
 high where normal operation fails or a limit is missed, and medium where the failure
 needs a reset, an array fault, a particular program, or a case at the edge of a limit.
 
