@@ -137,7 +137,8 @@ are not judged, and the deck ran on 77 of the die's 384 windows.
 Every miss above is listed in signoff/pending with its figure. The own checks gave
 (``make check-targets``): starting utilization 53.68% (pass), no SLVT at synthesis,
 placement, clock tree and final (pass), insertion delay 378.6 ps and skew 106.6 ps
-(fail).
+(fail). The four-state simulation of the synthesized netlist (``make check-four-state``)
+passed with 641 checks and no miss in 27 s.
 
 Next pass
 ---------

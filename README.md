@@ -42,7 +42,7 @@ netlist.
 | Insertion delay and skew of `clk` at SS | 350 ps, 80 ps | 378.6 ps and 106.6 ps, missed | `make cts`, runs/cts_next.rst |
 | Port registers against the mean `clk` arrival | sign-off's bound | worst -27.1 ps at SS, -18.3 ps at FF (placement parasitics) | same run |
 | Routing | no violation | 0 after detailed routing, 780,650 um of wire, nothing above M7 | runs/route_first.rst |
-| No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | runs/scan.rst, 9220a6f |
+| No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist of the frozen RTL | `make check-four-state`, runs/route_first.rst |
 | Scan chains | 16 | 16 stitched in flow order (13 x 1,302 + 1,303 on `clk`, 657 on each array clock); shift simulation passes on every chain | `make check-scan-shift`, runs/route_first.rst |
 | Static IR drop per rail | 3% | not measured: the power check needs the workload to pass on the final netlist | whole sign-off run |
 | Port registers against the mean `clk` arrival, routed | 5% of the period (62.5 ps) | up to 109.8 ps at SS, 83 of 424 over | whole sign-off run, runs/route_first.rst |
