@@ -134,7 +134,14 @@ stacks, whose M6 pads are 54 nm wide and 1.54 um tall under the 1.6 um M8 straps
 (VDD at 126.83, 116.66 um). The 16 rules that stock blocks also break (42,434 markers)
 are not judged, and the deck ran on 77 of the die's 384 windows.
 
-Every miss above is listed in signoff/pending with its figure. The own checks gave
+Every miss above is listed in signoff/pending with its figure. The same command without
+``--record``, run again on the same database after the rows were added (at 3bf94d2, 1,970 s),
+ended::
+
+   SIGNOFF OPEN huasco_tile (not signed off): 22 passed; open: gatesim, power, ir, drc,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing against runs/signoff.csv. The own checks gave
 (``make check-targets``): starting utilization 53.68% (pass), no SLVT at synthesis,
 placement, clock tree and final (pass), insertion delay 378.6 ps and skew 106.6 ps
 (fail). The four-state simulation of the synthesized netlist (``make check-four-state``)
