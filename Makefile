@@ -19,8 +19,14 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module huasco_tile \
 	  $(RTL) macros/*.v scripts/sim/kit_cells.v
 
+# Run-time copies of the SRAM views for sign-off, without their placeholder power
+SRAM_SIGNOFF_LIBS := $(patsubst %,build/sram_lib/%.lib,fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64)
+build/sram_lib/%.lib: scripts/power/sram_liberty.py
+	@mkdir -p $(@D)
+	python3 $< $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 # Run the bench on the RTL through sign-off
-bench:
+bench: $(SRAM_SIGNOFF_LIBS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Generated test cases are the generator's output
@@ -30,7 +36,7 @@ test-cases:
 
 # Bench, coverage and mutants on the RTL. The goals stay out, because the die area
 # goal is measured only by the placement check of a whole run.
-test-function:
+test-function: $(SRAM_SIGNOFF_LIBS)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
 # Flow through global placement with its own checks
@@ -38,7 +44,7 @@ test-flow:
 	$(MAKE) ci-flow
 
 # Constraints and taps of the placed database in every mode and corner
-test-early: test-flow
+test-early: test-flow $(SRAM_SIGNOFF_LIBS)
 	$(SIGNOFF) run $(CONFIG) --early build/flow/global_place/huasco_tile.odb --out build/signoff/early -j 8
 
 # Rebuild the tile to GDS, then run the whole sign-off beside the views and the project's
@@ -54,8 +60,10 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:$$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: sign-off and own checks passed"
 
-signoff-command:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/huasco_tile -j 8 || echo signoff >> $(SIGNOFF_FAILED)
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+signoff-command: $(SRAM_SIGNOFF_LIBS)
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/huasco_tile -j 8 $(SIGNOFF_RECORD) || echo signoff >> $(SIGNOFF_FAILED)
 
 signoff-own:
 	@for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); done

@@ -3,7 +3,7 @@
 # Report the Vt mix of the new clock and repair buffers
 FLOW_VT_MIX_STAGES += cts
 
-$(eval $(call flow_odb_stage,cts,detail_place,flow/clock_routing.tcl flow/layer_rc.tcl))
+$(eval $(call flow_odb_stage,cts,detail_place,flow/clock_routing.tcl flow/clock_balance.tcl flow/layer_rc.tcl))
 
 # Restitch the scan chains in clock-leaf order on the built tree
 restitch: $(FLOW_DIR)/restitch/huasco_tile.odb

@@ -105,7 +105,6 @@ set gate_group_size 24
 set group_span [expr {30 * $dbu}]
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set clone_count 0
-set last_stage_cells $gates
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   $gated_net setSigType CLOCK
@@ -134,7 +133,6 @@ foreach gate $gates {
       [lindex $point 0] connect $clone_net
     }
     place_at_group $clone $group
-    lappend last_stage_cells $clone
     incr clone_count
   }
 }
@@ -156,7 +154,6 @@ foreach group [split_sinks [pin_points $registers] $free_group_size $group_span]
     [lindex $point 0] connect $group_net
   }
   place_at_group $buffer $group
-  lappend last_stage_cells $buffer
 }
 puts "cts: $index group buffers for the free flip-flops"
 
@@ -271,10 +268,28 @@ set loads [build_level [pin_points $sinks] 10 BUFx16f_ASAP7_75t_L clk_leaf]
 set branch_count 8
 set loads [build_level $loads [expr {([llength $loads] + $branch_count - 1) / $branch_count}] \
              $cts_root_buffer clk_branch]
+
+# Drive each branch from a spoke buffer beside the root. On one shared root net the far
+# branches saw up to 50 ps more wire delay than the near ones on extracted wire, which
+# the estimate spread evenly over all eight. A point-to-point spoke is estimated well,
+# and its delay follows its own length.
+set spoke_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set index 0
 foreach point $loads {
-  [lindex $point 0] connect $root_net
+  incr index
+  lassign $point iterm branch_x branch_y
+  set spoke [odb::dbInst_create $block $spoke_master "clk_spoke_$index"]
+  set spoke_x [expr {round($centre_x + 0.1 * ($branch_x - $centre_x))}]
+  set spoke_y [expr {round($centre_y + 0.1 * ($branch_y - $centre_y))}]
+  $spoke setLocation [expr {$spoke_x - [$spoke_master getWidth] / 2}] $spoke_y
+  $spoke setPlacementStatus PLACED
+  [$spoke findITerm A] connect $root_net
+  set spoke_net [odb::dbNet_create $block "clk_spoke_${index}_out"]
+  $spoke_net setSigType CLOCK
+  [$spoke findITerm Y] connect $spoke_net
+  $iterm connect $spoke_net
 }
-puts "cts: [llength $loads] branch buffers on [$root_net getName]"
+puts "cts: [llength $loads] branch buffers on their own spokes from [$root_net getName]"
 
 # Set the clock routing rules and the wire estimate of the upper tree
 source flow/clock_routing.tcl
@@ -355,137 +370,11 @@ dict for {kind lengths} $layer_lengths {
   puts "cts: $kind clock nets, guides (um): [join [lmap {layer length} [lsort -stride 2 $lengths] {format {%s %.0f} $layer $length}] {, }]"
 }
 
-# Report the arrival and slew at each level of the tree
-proc report_levels {title} {
-  set levels {
-    trunk  {clk_trunk_pin Y}  root {clk_trunk_root Y}  branch {clk_branch_* Y}
-    leaf {clk_leaf_* Y}  gate {*_clone_* GCLK}  group {clk_group_* Y}
-  }
-  foreach {level spec} $levels {
-    lassign $spec pattern output
-    set arrivals {}
-    set input_slews {}
-    foreach cell [get_cells $pattern] {
-      set name [get_full_name $cell]
-      set pin [get_pins -quiet $name/$output]
-      if {![llength $pin]} continue
-      lappend arrivals [get_property $pin arrival_max_rise]
-      set input [get_pins -quiet $name/[expr {$output eq "GCLK" ? "CLK" : "A"}]]
-      lappend input_slews [get_property $input slew_max_rise]
-    }
-    if {![llength $arrivals]} continue
-    puts [format "cts: %s, %-6s %4d cells, output %.1f to %.1f ps, input slew up to %.1f ps" $title $level \
-            [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-            [tcl::mathfunc::max {*}$input_slews]]
-  }
-}
+source flow/clock_balance.tcl
 estimate_parasitics -global_routing
 report_levels "routed, before balancing"
 
-# Step cells down a ladder of sizes until they come within a few ps of the target
-# arrival at their output. Each round steps every early cell at once and takes back the
-# steps that overshoot the target or the slew limit at the loads, since the parasitics
-# are estimated again only between rounds. A cell taken back is not stepped again.
-proc output_load_slew {name output} {
-  set block [ord::get_db_block]
-  set slew 0.0
-  foreach iterm [[[[$block findInst $name] findITerm $output] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
-  }
-  return $slew
-}
-proc cell_arrivals {cells} {
-  set arrivals {}
-  dict for {name entry} $cells {
-    set pins [lindex $entry 2]
-    if {![llength $pins]} {
-      set pins [list "$name/[lindex $entry 0]"]
-    }
-    dict set arrivals $name [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
-  }
-  return $arrivals
-}
-proc balance_cells {title cells target margin max_slew} {
-  set block [ord::get_db_block]
-  for {set round 1} {$round <= 6} {incr round} {
-    set arrivals [cell_arrivals $cells]
-    set stepped {}
-    dict for {name entry} $cells {
-      lassign $entry output ladder
-      if {[dict get $arrivals $name] >= $target - $margin} continue
-      set master_name [[[$block findInst $name] getMaster] getName]
-      set position [lsearch -exact $ladder $master_name]
-      if {$position < 0 || $position + 1 >= [llength $ladder]} continue
-      replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $ladder [expr {$position + 1}]]] 0]
-      lappend stepped $name $master_name
-    }
-    if {![llength $stepped]} break
-    estimate_parasitics -global_routing
-    set arrivals [cell_arrivals $cells]
-    set undone 0
-    foreach {name master_name} $stepped {
-      set output [lindex [dict get $cells $name] 0]
-      if {[dict get $arrivals $name] > $target || [output_load_slew $name $output] > $max_slew} {
-        replace_cell [get_cells $name] [lindex [get_lib_cells */$master_name] 0]
-        dict set cells $name [list $output {} [lindex [dict get $cells $name] 2]]
-        incr undone
-      }
-    }
-    if {$undone} {
-      estimate_parasitics -global_routing
-    }
-    puts [format "cts: %s balance round %d to %.1f ps, %d cells stepped down, %d taken back" \
-            $title $round $target [expr {[llength $stepped] / 2}] $undone]
-  }
-}
-proc percentile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
-}
-
-# Balance the leaves first. A leaf whose loads are near or few is early, so it is stepped
-# down in size, inside LVT so that the tree tracks from SS to FF, as long as the latest
-# gate or buffer output below it stays within the target of the last stage. The slew
-# limit at the gate inputs is 100 ps at SS.
-set last_outputs {}
-foreach inst $last_stage_cells {
-  dict set last_outputs [$inst getName] [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-}
-set leaf_cells {}
-foreach inst [$block getInsts] {
-  if {![string match clk_leaf_* [$inst getName]]} continue
-  set below {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [[$iterm getInst] getName]
-    lappend below "$load/[expr {[dict exists $last_outputs $load] ? [dict get $last_outputs $load] : "Y"}]"
-  }
-  dict set leaf_cells [$inst getName] [list Y {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-    BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} $below]
-}
-set last_arrivals {}
-dict for {name output} $last_outputs {
-  lappend last_arrivals [get_property [get_pins $name/$output] arrival_max_rise]
-}
-set leaf_target [percentile $last_arrivals 0.99]
-balance_cells leaf $leaf_cells $leaf_target 6 100
-
-# Balance the last stage. Gates and group buffers that drive few flip-flops are fast, so
-# the earliest of them are stepped down in size the same way.
-set last_stage {}
-foreach inst $last_stage_cells {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    dict set last_stage [$inst getName] [list GCLK {ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L
-      ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L}]
-  } else {
-    dict set last_stage [$inst getName] [list Y {BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L
-      BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}]
-  }
-}
-set last_target [percentile [dict values [cell_arrivals $last_stage]] 0.99]
-balance_cells "last stage" $last_stage $last_target 4 80
+balance_clock_tree
 report_levels "routed, after balancing"
 
 # Stop here for tree trials, with the routed parasitics written for the check

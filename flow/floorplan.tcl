@@ -23,19 +23,27 @@ if {[llength $sram_list] != 10} {
   error "floorplan: expected 10 SRAMs, found [llength $sram_list]"
 }
 
-# Size the core for the utilization target, width 1.5 times height, on the row and site grid
+# The outline is fixed at RTL freeze (specification, Floorplan): a core of 227.61 x
+# 151.74 um inside a 2.16 um margin, a die of 231.93 x 156.06 um. The synthesized area
+# only reports the utilization that it gives, and a netlist that no longer fits the
+# planned 54% by more than two points stops the stage.
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_aspect * $core_height / $site_width) * $site_width}]
-set core_height [expr {round($core_height * 1000) / 1000.0}]
-set core_width [expr {round($core_width * 1000) / 1000.0}]
+set core_width 227.61
+set core_height 151.74
+if {abs($core_height / (2 * $row_height) - round($core_height / (2 * $row_height))) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "floorplan: the fixed core is off the row and site grid"
+}
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-        $core_width $core_height $die_width $die_height \
-        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+        $core_width $core_height $die_width $die_height [expr {100 * $start_utilization}]]
+if {abs($start_utilization - $core_utilization) > 0.02} {
+  error [format "floorplan: starting utilization %.1f%% is more than 2 points from %.1f%%" \
+           [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -9,9 +9,18 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 pin_access
 global_route -congestion_report_file $stage_dir/congestion.rpt -congestion_iterations 100 -verbose
 
-# Repair slew and capacitance, then setup at SS and hold at FF on routed wire
+# Balance the core clock tree again on the route of the whole design. The tree stage
+# routes the clock nets alone, and the router takes other paths for them here.
+source flow/clock_balance.tcl
 estimate_parasitics -global_routing
-repair_design -cap_margin 15
+report_levels "whole route, before balancing"
+balance_clock_tree
+report_levels "whole route, after balancing"
+
+# Repair slew and capacitance, then setup at SS and hold at FF on routed wire. The
+# margins cover the longer extracted wire, which left 40 pins over the SS slew limit.
+estimate_parasitics -global_routing
+repair_design -cap_margin 15 -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt

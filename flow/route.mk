@@ -9,7 +9,7 @@ gds: $(FLOW_DIR)/final/huasco_tile.gds
 FLOW_TREE_COMMON := flow/common_tree.tcl flow/layer_rc.tcl flow/clock_routing.tcl
 FLOW_VT_MIX_STAGES += final eco
 
-$(eval $(call flow_odb_stage,global_route,restitch,$(FLOW_TREE_COMMON)))
+$(eval $(call flow_odb_stage,global_route,restitch,$(FLOW_TREE_COMMON) flow/clock_balance.tcl))
 $(eval $(call flow_odb_stage,detail_route,global_route,$(FLOW_TREE_COMMON)))
 $(eval $(call flow_odb_stage,final,detail_route,$(FLOW_TREE_COMMON)))
 

@@ -14,6 +14,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # Highlight the upper tree by level, with the nets that each level drives
 set levels {
   clk_trunk_*  4
+  clk_spoke_*  4
   clk_branch_* 1
 }
 foreach {pattern group} $levels {
