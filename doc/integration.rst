@@ -300,8 +300,15 @@ writes those values into the model:
    * - clock to output, early
      - the early arrival at the output, for hold, in a second arc with the condition
        ``when : "clk | !clk"`` (the arc's own clock), which is always true
+   * - input to output (``test_mode``, ``scan_en``)
+     - the late and the early delay from the pin to the output at 10 fF, the early one in
+       a second arc with the condition ``when : "test_mode | !test_mode"`` (the arc's own
+       input), which is always true
    * - ``min_clock_tree_path``, ``max_clock_tree_path``
      - as ``write_timing_model`` writes them, without the derates
+
+The checks of an input hold its registers only. Its paths to outputs are in the
+input-to-output arcs.
 
 The arcs already contain the tile's OCV, so you must not derate the tile again at the
 top. Exclude its cell from your global derates, for example with

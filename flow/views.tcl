@@ -43,9 +43,10 @@ proc read_timing {sdc_file reference_pins} {
 }
 
 # Give one timing group of a model the derated values: the margin of each check, and a late
-# and an early copy of each clock-to-output table, shifted to the arrival at the port's load.
-# A cell keeps one arc for each pin pair and condition, so the early copy carries a condition
-# that is always true, and the timer takes the late arc for setup and the early one for hold.
+# and an early copy of each clock-to-output and input-to-output table, shifted to the delay at
+# the port's load. A cell keeps one arc for each pin pair and condition, so the early copy
+# carries a condition that is always true, and the timer takes the late arc for setup and the
+# early one for hold.
 proc derated_arcs {block pin} {
   global margins arrivals loads used kept pin_capacitance
   set body [join $block \n]
@@ -75,7 +76,7 @@ proc derated_arcs {block pin} {
       }
       return $result
     }
-    rising_edge {
+    rising_edge - combinational {
       set load [expr {$pin_capacitance + [dict get $loads $pin]}]
       set result {}
       foreach side {late early} {
@@ -91,7 +92,7 @@ proc derated_arcs {block pin} {
             set index [split [string map {" " ""} $values] ,]
           } elseif {$key ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent values]} {
             if {![dict exists $arrivals $key]} {
-              error "views: no $side arrival of $pin ([lindex $key 3]) from $related"
+              error "views: no $side delay of $pin ([lindex $key 3]) from $related"
             }
             set delays [split [string map {" " ""} $values] ,]
             set shift [expr {[dict get $arrivals $key] - [interpolate $index $delays $load]}]
@@ -103,15 +104,6 @@ proc derated_arcs {block pin} {
         }
       }
       return $result
-    }
-    combinational {
-      # Keep the test controls' arcs through the output gates as written. scan_en and
-      # test_mode hold one value in each mode, so no functional path uses them.
-      if {$related ni {scan_en test_mode}} {
-        error "views: no derated values for the combinational arc of $pin from $related"
-      }
-      dict set kept [list $pin $related combinational] 1
-      return $block
     }
     default {
       error "views: no derated values for the $type arc of $pin"
@@ -200,8 +192,10 @@ switch -- $view {
     write_timing_model -library_name huasco_tile_$view -cell_name huasco_tile $tool_model
 
     # write_timing_model times the input checks with the session's derates moved aside, and
-    # it keeps only the late clock-to-output. Time every arc again with the sign-off derates, then
-    # write those values into the model, with an early arc beside each late one.
+    # it keeps only the late clock-to-output. Its input-to-output tables give the delay at the
+    # full port load already at the pin's own capacitance, so the load counts twice. Time every
+    # arc again with the sign-off derates, then write those values into the model, with an
+    # early arc beside each late one.
     set clock_ports {}
     foreach clock [all_clocks] {
       foreach source [get_property $clock sources] {
@@ -214,7 +208,10 @@ switch -- $view {
     set latency_free [lmap port $::reset_inputs {get_full_name $port}]
 
     # Time the setup and hold margin of every input to each clock. The resets' bound ignores
-    # clock latency, so their margins leave the capture latency out.
+    # clock latency, so their margins leave the capture latency out. A path to an output
+    # belongs to the input-to-output arc, also where a max_delay makes it a path delay end
+    # rather than an output delay end, as for test_mode and scan_en.
+    set output_ports [lmap port [all_outputs] {get_full_name $port}]
     set margins {}
     set ends_read 0
     foreach port [all_inputs] {
@@ -225,6 +222,7 @@ switch -- $view {
           foreach end [find_timing_paths -${rf}_from $port -path_delay $path_delay \
             -group_path_count 1000000 -endpoint_path_count 1] {
             if {[$end is_unconstrained] || [$end is_output_delay]} continue
+            if {[get_full_name [$end pin]] in $output_ports} continue
             set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
             set latency [expr {[$end is_path_delay] && $name in $latency_free ? 0.0 : [$end target_clk_delay]}]
             set margin [expr {($check eq "setup" ? $data - $latency : $latency - $data) + [$end margin]}]
@@ -247,18 +245,23 @@ switch -- $view {
     set lines [split [string trimright [read $channel] \n] \n]
     close $channel
     set output_clocks {}
+    set output_inputs {}
     foreach line $lines {
       regexp {^\s*pin\("([^"]+)"\)} $line -> pin
       regexp {related_pin : "([^"]+)"} $line -> related
       if {[regexp {timing_type : rising_edge;} $line]} {
         dict lappend output_clocks $pin $related
+      } elseif {[regexp {timing_type : combinational;} $line]} {
+        dict lappend output_inputs $pin $related
       }
     }
     set arrivals {}
     set loads {}
+    foreach name [lsort -unique [concat [dict keys $output_clocks] [dict keys $output_inputs]]] {
+      dict set loads $name [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $name] max]]
+    }
     dict for {name clocks} $output_clocks {
       set port [get_ports $name]
-      dict set loads $name [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
       foreach clock $clocks {
         foreach rf {rise fall} {
           foreach side {late early} path_delay {max min} {
@@ -273,9 +276,34 @@ switch -- $view {
     }
     puts "views: [dict size $arrivals] output arrivals"
 
-    # Rewrite the model's check and clock-to-output arcs with these values. A check that the
-    # constraints leave out, such as the hold of a test input to an array clock, which is a
-    # false path, keeps the value of write_timing_model.
+    # Time the late and early delay of every input-to-output arc in the same way, from the
+    # input's arrival. These are the paths of test_mode and scan_en to scan_out and to the
+    # valid and credit outputs. The hold of an input to an output of another clock is a false
+    # path, so the early delay is then taken from the unconstrained path.
+    set through_delays 0
+    dict for {name inputs} $output_inputs {
+      set port [get_ports $name]
+      foreach input $inputs {
+        foreach rf {rise fall} {
+          foreach side {late early} path_delay {max min} {
+            set delays {}
+            foreach end [find_timing_paths -from [get_ports $input] -${rf}_to $port -path_delay $path_delay -unconstrained] {
+              lappend delays [sta::time_sta_ui [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]]
+            }
+            if {[llength $delays]} {
+              set delay [expr {$side eq "late" ? [tcl::mathfunc::max {*}$delays] : [tcl::mathfunc::min {*}$delays]}]
+              dict set arrivals [list $name $input $side $rf] $delay
+              incr through_delays
+            }
+          }
+        }
+      }
+    }
+    puts "views: $through_delays input-to-output delays"
+
+    # Rewrite the model's check, clock-to-output and input-to-output arcs with these values.
+    # A check that the constraints leave out, such as the hold of a test input to an array
+    # clock, which is a false path, keeps the value of write_timing_model.
     set text {}
     set used {}
     set kept {}

@@ -87,9 +87,10 @@ if {$side eq "model"} {
   unset_timing_derate
 }
 
-# Write the worst setup and hold slack of every data port. PORT_TIMING_PORTS, a list of
-# patterns in which * and ? are wildcards and brackets stand for themselves (dac0_data[1?]),
-# times only the matching ports for a trial, and the table then says so.
+# Write the worst setup and hold slack of every data port. The paths come one for each path
+# group in the order of the groups, so the least slack of them is taken. PORT_TIMING_PORTS, a
+# list of patterns in which * and ? are wildcards and brackets stand for themselves
+# (dac0_data[1?]), times only the matching ports for a trial, and the table then says so.
 set selection [expr {[info exists ::env(PORT_TIMING_PORTS)] ? $::env(PORT_TIMING_PORTS) : ""}]
 proc selected {port patterns} {
   foreach pattern [split $patterns] {
@@ -123,7 +124,7 @@ foreach port [lsort -dictionary [dict keys $ports]] {
       puts "port_timing: $port $check: $::errorInfo"
       set slack error
     } elseif {[llength $paths]} {
-      set slack [format %.2f [get_property [lindex $paths 0] slack]]
+      set slack [format %.2f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
       incr timed
     } else {
       set slack none
