@@ -25,10 +25,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt
 
+# Repair with 10 ps more setup and hold margin than elsewhere, because clock arrivals on
+# extracted wire differed from this estimate by 9 ps (one sigma) in the release run
 estimate_parasitics -global_routing
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin 10 -verbose
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin [expr {$hold_margin + 10}] -verbose
 puts "global_route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}] hold buffers"
 global_route -start_incremental
 detailed_placement
