@@ -199,26 +199,33 @@ proc balance_clock_tree {} {
 
   # Put a delay buffer ahead of each gate or group buffer that is still more than 15 ps
   # early after its steps. Most of them drive one or two flip-flops near their leaf.
-  set dbu [$block getDbUnitsPerMicron]
+  # The buffers are made in the database inside an incremental global route, which
+  # routes their nets, because insert_buffer stops on the parasitics that each insertion
+  # leaves out of date (EST-0104).
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set arrivals [cell_arrivals $last_stage]
   set index 0
   set delayed 0
+  global_route -start_incremental
   dict for {name entry} $last_stage {
     if {[dict get $arrivals $name] >= $last_target - 15} continue
     set inst [$block findInst $name]
     set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set leaf_net [$input getNet]
     while {[$block findInst "clk_delay_[incr index]"] ne "NULL"} {}
+    set buffer [odb::dbInst_create $block $delay_master "clk_delay_$index"]
+    set delay_net [odb::dbNet_create $block "clk_delay_${index}_out"]
+    $delay_net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $delay_net
+    $input connect $delay_net
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$input getNet] getName]] \
-      -load_pins [get_pins "$name/[[$input getMTerm] getName]"] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clk_delay_$index -net_name clk_delay_${index}_out
-    [[[$block findInst clk_delay_$index] findITerm Y] getNet] setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     incr delayed
   }
-  if {$delayed} {
-    estimate_parasitics -global_routing
-  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   puts "balance: $delayed delay buffers ahead of early gates and group buffers"
 
   # Speed up the leaves and last-stage cells that stay late, which sets the insertion
