@@ -5,59 +5,91 @@ source flow/clock_routing.tcl
 set stage_dir [file dirname $::env(FLOW_OUTPUT)]
 set block [ord::get_db_block]
 
-# Read sign-off's parasitics when given, else extract them here
-define_process_corner -ext_model_index 0 X
+# Read the parasitics of the input database. Extraction in this session would rewrite
+# every wire in odb (patches and end extensions are dropped), so the detailed router would
+# then see the untouched nets as broken. The final stage writes its SPEF beside its
+# database; sign-off's SPEF for each corner can be given instead.
 if {[info exists ::env(ECO_SPEF_DIR)]} {
   read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
   read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 } else {
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $stage_dir/before.spef
-  read_spef -corner slow $stage_dir/before.spef
-  read_spef -corner fast $stage_dir/before.spef
+  set input_spef [file rootname $::env(FLOW_INPUT)].spef
+  if {![file exists $input_spef]} {
+    error "eco: $input_spef is missing"
+  }
+  read_spef -corner slow $input_spef
+  read_spef -corner fast $input_spef
 }
 report_corner_timing $stage_dir/timing_before.rpt
 
-# Record every cell's place and master, so that moved and resized cells can be found
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# Record each cell's place and master and each net's pins
+proc cell_state {inst} {
+  list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
 }
-
-# Free the rows, then lock every cell so that only new and resized cells move
-remove_fillers
-set locked {}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+set cells_before {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
   }
 }
 
 # Repair slew, then setup at SS and hold at FF
+remove_fillers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -start_incremental
 repair_design
 repair_timing -setup -verbose
+set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -verbose
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before_hold}] hold buffers"
+
+# Lock the unchanged cells, so that only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
 check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
-# Strip the wires of every net on a new, moved or resized cell, then route them again
+# Strip the wires of every net whose pins changed or moved, then route them again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
 puts "eco: [dict size $touched] nets to route again"
@@ -68,9 +100,40 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+
+# Route in detail. A pin of an untouched net can lose its last access point to a new
+# neighbour (DRT-1231), so the wires of that net are stripped and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $stage_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "eco: detailed_route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      puts "eco: stripping [[$iterm getNet] getName] for $pin"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
+}
+unset route_log
+
+# Stop on an open net or any violation left by the router
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
+}
+set drc_channel [open $stage_dir/route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc_channel]]
+close $drc_channel
+puts "eco: $violations routing violations"
+if {$violations} {
+  error "eco: detailed_route left $violations violations"
 }
 
 # Fill again in both flavours and write the database and the DEF before extraction
@@ -82,6 +145,7 @@ write_def [file rootname $::env(FLOW_OUTPUT)].def
 write_verilog [file rootname $::env(FLOW_OUTPUT)].v
 
 # Time the patched design on extracted wire
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/huasco_tile.spef
 read_spef -corner slow $stage_dir/huasco_tile.spef
