@@ -7,7 +7,7 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 
 .PHONY: all test lint bench test-cases test-function test-flow test-early signoff
 
-all: gds views
+all: eco views
 
 # The test command: function checks, the flow through global placement, and the
 # early sign-off of the placed database
@@ -47,14 +47,14 @@ test-flow:
 test-early: test-flow $(SRAM_SIGNOFF_LIBS)
 	$(SIGNOFF) run $(CONFIG) --early build/flow/global_place/huasco_tile.odb --out build/signoff/early -j 8
 
-# Rebuild the tile to GDS, then run the whole sign-off beside the views and the project's
+# Rebuild the tile through the ECO to GDS, then run the whole sign-off beside the views and the project's
 # own checks. Every part runs even when another fails, and the summary names each failure.
 # It runs outside CI.
 SIGNOFF_OWN_CHECKS := views check-targets check-scan-shift check-four-state views-check
 SIGNOFF_FAILED := build/signoff/failed.txt
 .PHONY: signoff-command signoff-own
 signoff:
-	$(MAKE) gds
+	$(MAKE) eco
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@$(MAKE) -j 2 signoff-command signoff-own
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:$$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi

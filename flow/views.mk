@@ -1,15 +1,15 @@
 # Hand-off views
 
-VIEWS_INPUT ?= $(FLOW_DIR)/final/huasco_tile.odb
+VIEWS_INPUT ?= $(FLOW_DIR)/eco/huasco_tile.odb
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEWS_THREADS ?= 2
 VIEWS_PARASITICS ?= extracted
 VIEWS_VT_INPUTS ?= $(FLOW_DIR)/synth/huasco_tile.v $(FLOW_DIR)/detail_place/huasco_tile.odb \
-  $(FLOW_DIR)/cts/huasco_tile.odb $(FLOW_DIR)/final/huasco_tile.odb
+  $(FLOW_DIR)/cts/huasco_tile.odb $(FLOW_DIR)/final/huasco_tile.odb $(FLOW_DIR)/eco/huasco_tile.odb
 VIEWS_OPENROAD := openroad -no_splash -no_init -exit -threads $(VIEWS_THREADS)
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/huasco_tile,.lef .v .spef _SS.lib _FF.lib .sdc) $(VIEWS_DIR)/vt_mix.rpt
 
-VIEWS_GDS ?= $(FLOW_DIR)/final/huasco_tile.gds
+VIEWS_GDS ?= $(FLOW_DIR)/eco/huasco_tile.gds
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/checks
 VIEWS_PORT_TOLERANCE_PS ?= 10
 
@@ -33,7 +33,7 @@ $(VIEWS_DIR)/design.sha: FORCE
 $(VIEWS_DIR)/constraints.sha: FORCE
 	$(call views_hash,constraints/views.sdc constraints/huasco_tile.sdc constraints/tile_timing.sdc)
 
-# A stage that has not run, such as the ECO, is hashed by its name, so that the report
+# A stage that has not run is hashed by its name, so that the report
 # is written and names it as missing
 $(VIEWS_DIR)/vt_mix.sha: FORCE
 	@mkdir -p $(@D)

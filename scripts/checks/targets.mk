@@ -6,10 +6,10 @@ CHECK_OPENROAD := openroad -no_splash -no_init -exit -threads $(CHECK_THREADS)
 UTILIZATION_FLOORPLAN ?= $(FLOW_DIR)/floorplan/huasco_tile.odb
 UTILIZATION_SYNTH_STAT ?= $(FLOW_DIR)/synth/synth_stat.txt
 CHECK_VT_INPUTS ?= $(FLOW_DIR)/synth/huasco_tile.v $(FLOW_DIR)/detail_place/huasco_tile.odb \
-  $(FLOW_DIR)/cts/huasco_tile.odb $(FLOW_DIR)/final/huasco_tile.odb
+  $(FLOW_DIR)/cts/huasco_tile.odb $(FLOW_DIR)/final/huasco_tile.odb $(FLOW_DIR)/eco/huasco_tile.odb
 CLOCK_TREE_INPUT ?= $(FLOW_DIR)/cts/huasco_tile.odb
-CLOCK_TREE_ROUTED ?= $(FLOW_DIR)/final/huasco_tile.odb
-CLOCK_TREE_ROUTED_SPEF ?= $(FLOW_DIR)/final/huasco_tile.spef
+CLOCK_TREE_ROUTED ?= $(FLOW_DIR)/eco/huasco_tile.odb
+CLOCK_TREE_ROUTED_SPEF ?= $(FLOW_DIR)/eco/huasco_tile.spef
 CHECK_TARGETS := check-utilization check-vt check-clock-tree check-clock-tree-routed
 
 # The stage databases are read, never named as prerequisites, so that no check starts the flow
