@@ -19,6 +19,10 @@ report_levels "whole route, after balancing"
 
 # Repair slew and capacitance, then setup at SS and hold at FF on routed wire. The
 # margins cover the longer extracted wire, which left 40 pins over the SS slew limit.
+# The cells that balancing resized stay on the estimator's list of changed nets, which
+# only a placement estimate empties; the resizer refuses to start with that list full
+# (EST-0104), so the placement estimate comes first and the routed one replaces it.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design -cap_margin 15 -slew_margin 20
 global_route -start_incremental
