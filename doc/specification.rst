@@ -608,8 +608,9 @@ Clock tree
 
 The core clock enters at the northeast corner, while most of its sinks (SRAMs, DAC
 registers, accumulators and result buffers) lie along the south edge. A trunk on M6 and
-M7 carries it from a buffer under the pin to the root buffer at the centre of the tile,
-and the root feeds eight branch buffers, one for each eighth of the sinks. Each clock
+M7 carries it from a buffer under the pin to the root buffer at the centre of the tile.
+The root drives eight spoke buffers beside it, and each spoke drives one branch buffer,
+one for each eighth of the sinks, over a wire of its own. Each clock
 gate drives its own leaf cluster directly. The SRAM clock pins are driven from the same
 tree as the flip-flops. A tree rooted in the south half would leave about 388 um to core 0's
 northwest corner, against about 323 um with the central root.
@@ -620,16 +621,24 @@ The budget is derived in `Clock tree budget`_.
 Clock tree stages
 ~~~~~~~~~~~~~~~~~
 
-The tree has five cells from the port to a flip-flop: the trunk buffer under the pin
-(``BUFx12``), the root (``BUFx24``) at the centre, eight branch buffers (``BUFx24``),
-117 leaf buffers (``BUFx16f``, at most 10 loads), and below each leaf the clock gates
-(``ICGx5``, one clone for every 24 flip-flops) and the group buffers of the free
-flip-flops (``BUFx5``). Each SRAM has a ``BUFx16f`` of its own on a leaf.
+The tree has six cells from the port to a flip-flop: the trunk buffer under the pin
+(``BUFx12``), the root (``BUFx24``) at the centre, eight spoke buffers (``BUFx16f``)
+beside the root, eight branch buffers (``BUFx24``), about 120 leaf buffers (``BUFx16f``,
+at most 10 loads), and below each leaf the clock gates (``ICGx5``, one clone for every
+24 flip-flops) and the group buffers of the free flip-flops (``BUFx5``). Each SRAM has a
+``BUFx16f`` of its own on a leaf.
 
-The trunk, root and branch nets drive only tree buffers. They are routed on M6 and M7
-with a non-default rule of twice the width and spacing (64 nm on both layers). The
-platform's layer RC gives M6 11.9 ohm/um and M7 12.5 ohm/um at minimum width, so the
-wide wire has about 6.1 ohm/um and 0.16 fF/um. The leaf nets and the nets of the gates
+The spokes replace a single root net to all eight branches. On that net the far
+branches saw up to 50 ps more wire delay than the near ones on extracted wire, while the
+estimate of the tree stage spread the delay evenly over all eight, so the tree could not
+be balanced before routing. A spoke is a point-to-point wire, which every estimate times
+well, and the spread between spokes is set by their lengths (25 to 120 um).
+
+The trunk, root, spoke and branch nets drive only tree buffers. They are routed on M6
+and M7 with a non-default rule of three times the width and twice the spacing (96 nm
+and 64 nm on both layers). The deck forbids a width that is an even multiple of the
+minimum (M6.W.3, M7.W.3). The platform's layer RC gives M6 11.9 ohm/um and M7 12.5
+ohm/um at minimum width, so the wide wire has about 4.1 ohm/um and 0.19 fF/um. The leaf nets and the nets of the gates
 and group buffers are routed on the signal layers M2 to M7, at about 32 ohm/um and
 0.17 fF/um. Note that the router takes a clock net without a register clock pin as
 non-leaf, so it routes the leaf nets that drive no clock gate on M6 and M7 at the
@@ -653,13 +662,17 @@ the pin load at its end.
      - 13
      - 55
    * - root
-     - 462 um wide wire and 8 inputs, 93 fF
-     - 60
-     - 70
-   * - root wire to the farthest branch, 125 um
+     - about 53 um wide wire and 8 spoke inputs
+     - 47
+     - 26
+   * - spoke
+     - up to 120 um wide wire and the branch input
+     - 36
+     - 46
+   * - spoke wire, 120 um, 0.49 kohm
      -
-     - 10
-     - 75
+     - 6
+     - 50
    * - branch
      - about 240 um wide wire and 15 inputs, 73 fF
      - 59
@@ -686,15 +699,21 @@ the pin load at its end.
      - 62
    * - insertion delay, nominal
      -
-     - 291
+     - 310
      -
    * - insertion delay, with 5% late derate
      -
-     - 306
+     - 326
      -
 
-This leaves 44 ps against 350 ps for routing and for the balancing, which slows the
-early leaves and gates towards the late ones. The skew is measured as the latest late
+The root and spoke rows are the arrivals that the tree stage reads on its route of the
+clock nets, before balancing. This leaves 24 ps against 350 ps for routing and for the
+balancing, which slows the early leaves and gates towards the late ones. The tree stage
+balances on a route of the clock nets alone, and the global route stage balances again
+on the route of the whole design, whose estimate of the clock arrivals stood within
+9 ps (one sigma) of extracted wire in the release run. There, leaves and gates that
+stay late are also stepped up in size, and a gate or group buffer that stays more than
+15 ps early gets a ``BUFx2`` ahead of its clock input. The skew is measured as the latest late
 arrival minus the earliest early one, so the 10% between the derates on the whole path
 (29 ps) counts against the 80 ps, and 51 ps is left for the spread of the late arrivals.
 The gate stage also sets the clock-pin slew, which must stay within 60 ps at TT. An
@@ -703,9 +722,9 @@ stepped down only while the slew at its flip-flops stays within 80 ps at SS.
 
 A repeater on the wide trunk pays only beyond about 400 um, because a ``BUFx12`` costs
 about 30 ps even lightly loaded, while splitting a run of length L saves 0.19 rcL²
-(about 6 ps on the 172 um trunk). The tree therefore has no repeater. With four
-quadrant buffers between the root and the branches the tree had one ``BUFx24`` stage
-(about 45 ps) more. The figures measured on routed wire are given in the run record
+(about 6 ps on the 172 um trunk). The tree therefore has no repeater. The spokes cost
+about 36 ps of buffer delay, which the shorter root net pays back only in part, and four
+quadrant buffers in their place would have added one ``BUFx24`` stage (about 45 ps). The figures measured on routed wire are given in the run record
 *Clock tree on routed wire*.
 
 Workload loop
