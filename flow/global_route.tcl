@@ -34,10 +34,12 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_repa
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -verbose
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
-# The hold repair is bounded at 400 iterations: on the spoke tree it reached its least
-# total slack by iteration 280 (681 buffers) and then added a buffer an iteration for
-# 2,000 more iterations without changing it. The ECO repairs what is left on extracted wire.
-repair_timing -hold -hold_margin [expr {$hold_margin + 10}] -max_iterations 400 -verbose
+# The hold repair is bounded by its buffer count: on the spoke tree it reached its least
+# total slack by iteration 280 (681 buffers) and then added a buffer an iteration without
+# changing it; -max_iterations 400 did not stop it (8,344 buffers at iteration 8,150,
+# runs/spokes.rst). A bound of 1% of the cells (about 1,000 buffers) has not been run yet.
+# The ECO repairs what is left on extracted wire.
+repair_timing -hold -hold_margin [expr {$hold_margin + 10}] -max_buffer_percent 1 -verbose
 puts "global_route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}] hold buffers"
 global_route -start_incremental
 detailed_placement

@@ -12,3 +12,4 @@ cts_routed,RTL at 38f770b (scan-stitched placement),clock tree with the clock ne
 restitch_trial,RTL at 95a3668 (trial tree),restitch and a trial global route,-40.4 (SS placement estimate),not read,not read,-55.1 (FF global route; stopped),not read,not run,not read,restitch.rst
 release,RTL at 95a3668 (95757 cells),final (routed; whole sign-off run),-4.0 (SS extracted),-4.0,730.9,-38.9 (FF extracted),0 (global route),0 (detailed route),21073 (design area),release.rst
 eco_first,release run's final database,ECO repair and detailed route (stopped),not read after the ECO,not read,not read,10.0 after repair (flow extraction; not routed),not read,2620659 at 60% of the first pass (stopped),not read,eco_first.rst
+spokes,RTL after release 1.0 (spoke tree; clean clone at d0d293c to 9a7b2b5),global route (hold repair stopped; not converging),+0.6 (SS after the tree),0.0,791.4 (after the tree),+9.5 after the tree (FF); hold repair at global route stopped at -21.8 with 20 ps margin,not read,not run,not read,spokes.rst

@@ -112,6 +112,23 @@ branches and 30 of 30 mutants caught (20 of 20 in control logic), from `signoff 
 --only lock,design,bench,coverage,mutants` on a work tree of the change. The layout of
 release 1.0 has the earlier RTL, and no flow has been run since.
 
+## Work after release 1.0 that no whole run has completed
+
+The flow at the head of this repository differs from the one that built release 1.0:
+the clock tree has eight spoke buffers beside the root and a wide rule of three times
+the minimum width on its upper nets, the global route stage balances the tree again on
+the route of the whole design, the ECO stage reads the final stage's SPEF and locks the
+unchanged cells, sign-off reads the ECO database, and the SRAMs' power in sign-off is
+the specification's, through run-time copies of the kit's SRAM Liberty. A clean run of
+this flow (runs/spokes.rst) completed synthesis, placement, the clock tree and the
+restitch, but its global route stage did not converge: its hold repair stopped gaining
+at about 680 buffers and went on adding one buffer an iteration, and it was stopped.
+Its tree also spread the gate outputs over 67 ps before the derates, so the skew miss
+stands. The figures in this README are therefore still those of release 1.0, and the
+head has no layout, views or sign-off verdict of its own. A probe of power and drop on
+the release database with the specification's SRAM power read 27.14 mW and 1.35% of
+drop (runs/spokes.rst); the drop row stays pending until a whole run confirms it.
+
 ## RTL freeze
 
 The RTL was frozen at 38f770b. One change followed, with its reason in its commit:
