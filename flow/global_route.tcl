@@ -37,9 +37,15 @@ set cells_before_hold [llength [[ord::get_db_block] getInsts]]
 # The hold repair is bounded by its buffer count: on the spoke tree it reached its least
 # total slack by iteration 280 (681 buffers) and then added a buffer an iteration without
 # changing it; -max_iterations 400 did not stop it (8,344 buffers at iteration 8,150,
-# runs/spokes.rst). A bound of 1% of the cells (about 1,000 buffers) has not been run yet.
-# The ECO repairs what is left on extracted wire.
-repair_timing -hold -hold_margin [expr {$hold_margin + 10}] -max_buffer_percent 1 -verbose
+# runs/spokes.rst). It is bounded at 1% of the cells (about 1,000 buffers) instead. The
+# resizer ends at that bound with the error RSZ-0060, so that error alone is caught here and
+# reported; any other error stops the stage. The ECO repairs what is left on extracted wire.
+if {[catch {repair_timing -hold -hold_margin [expr {$hold_margin + 10}] -max_buffer_percent 1 -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "global_route: hold repair ended at its buffer bound: $message"
+}
 puts "global_route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}] hold buffers"
 global_route -start_incremental
 detailed_placement
