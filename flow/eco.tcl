@@ -54,7 +54,28 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -verbose
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -verbose
+# The hold repair is bounded by its buffer count. At the global route stage of the spoke
+# tree it stopped gaining on one scan input and went on adding a buffer an iteration
+# (runs/spokes.rst); a fresh call on that stage's database at zero margin closed the same
+# endpoint with three buffers (runs/spokes_whole.rst). The resizer ends at the bound with
+# the error RSZ-0060, which alone is caught; a second call at zero margin follows when any
+# endpoint still misses.
+proc eco_hold_repair {margin percent} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "eco: hold repair at $margin ps margin ended at its buffer bound"
+  }
+}
+eco_hold_repair $hold_margin 2
+puts "eco: after the first hold repair"
+report_worst_slack -min -digits 1
+if {[sta::worst_slack -min] < 0} {
+  eco_hold_repair 0 1
+  puts "eco: after the second hold repair"
+  report_worst_slack -min -digits 1
+}
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before_hold}] hold buffers"
 
 # Lock the unchanged cells, so that only new and resized cells move in legalization
