@@ -122,6 +122,22 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
+# Then strip the wires of every other signal net too, keeping all guides, so that the
+# detailed router builds the whole design again on the guides. With only the touched nets
+# stripped, the route of the spoke tree's ECO stood at 411 violations from its fifth
+# iteration to its 64th, first seen in its first pass before any retry
+# (runs/spokes_whole.rst); the release tile's ECO, with the same stripping, had routed clean.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "eco: $stripped more nets stripped, every signal net is routed again on its guide"
+
 # Route in detail. A pin of an untouched net can lose its last access point to a new
 # neighbour (DRT-1231), so the wires of that net are stripped and the route is run again.
 for {set attempt 1} {1} {incr attempt} {
