@@ -47,11 +47,82 @@ foreach net [$block getNets] {
   }
 }
 
+# Size a driver up to the next drive of its kind and flavour that the cell lists allow.
+# The names of the kit's cells give kind, drive and flavour; fractional drives are barred.
+proc eco_size_up {name reason} {
+  set master [get_property [get_cells $name] ref_name]
+  if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_([RL])$} $master -> kind drive fast flavour]} {
+    puts "eco: $name ($master) has no drive to step, $reason"
+    return 0
+  }
+  for {set d [expr {$drive + 1}]} {$d <= 24} {incr d} {
+    foreach f {"" f} {
+      set candidate ${kind}x${d}${f}_ASAP7_75t_$flavour
+      if {[llength [get_lib_cells -quiet */$candidate]]} {
+        replace_cell $name $candidate
+        puts "eco: $name $master -> $candidate, $reason"
+        return 1
+      }
+    }
+  }
+  puts "eco: no stronger cell for $name ($master), $reason"
+  return 0
+}
+
+# The drivers of the nets whose pins are given, once each
+proc eco_drivers {pins} {
+  set drivers {}
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin
+    }
+  }
+  return $drivers
+}
+
+# Clock pins: the sign-off limit is 60 ps at TT, which this session does not load. On the
+# spoke tree's ECO database the six clock pins over 60 ps at TT read 74.0 to 84.4 ps at
+# SS, and no pin under 74 ps at SS was over it (runs/spokes_whole.rst). The driver of
+# every clock net with a register, gate or SRAM clock pin over 72 ps at SS is sized up,
+# ahead of the timing repairs, which then see the new arrivals.
+set slow_scene [get_scenes slow]
+set slow_clock_pins {}
+foreach pin [get_pins -hierarchical -quiet {*/CLK */clk}] {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} continue
+  set slew [tcl::mathfunc::max {*}[lmap edge {rise fall} {$vertex slew_scenes_string $edge $slow_scene max 0 3}]]
+  if {[string is double -strict $slew] && $slew > 72.0} {
+    lappend slow_clock_pins [get_full_name $pin]
+  }
+}
+set sized 0
+dict for {name pin} [eco_drivers $slow_clock_pins] {
+  incr sized [eco_size_up $name "for the clock slew at $pin"]
+}
+puts "eco: [llength $slow_clock_pins] clock pins over 72 ps at SS, $sized drivers sized up"
+
 # Repair slew, then setup at SS and hold at FF
 remove_fillers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -start_incremental
 repair_design
+# repair_design left two load pins of one long net over the limit on the spoke tree, with
+# a driver whose own slew passed; a probe that sized that driver up cleared both pins
+# (runs/spokes_whole.rst). Every driver of a pin still over its limit is sized up.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slew_report [sta::redirect_string_end]
+set slew_pins {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $slew_report] {
+  lappend slew_pins $pin
+}
+set sized 0
+dict for {name pin} [eco_drivers [lsort -unique $slew_pins]] {
+  incr sized [eco_size_up $name "for the slew at $pin"]
+}
+puts "eco: [llength $slew_pins] pins over their slew limit after repair_design, $sized drivers sized up"
 repair_timing -setup -verbose
 set cells_before_hold [llength [$block getInsts]]
 # The hold repair is bounded by its buffer count. At the global route stage of the spoke
