@@ -7,8 +7,11 @@ macros. You integrate it from its hand-off views alone. The behaviour at the por
 specified in the Huasco tile interface, and the reasons behind the floorplan and the
 budgets are given in the Huasco tile specification.
 
-Every measured figure below names the run that measured it. The views of release 1.0
-come from its release run (run record "Release run from a clean checkout"). Figures of
+Every measured figure below names the run that measured it. The views that ``make views``
+builds from this repository come from its last whole run (run record "Whole run of the
+spoke tree, from an empty build to sign-off"), which is not signed off; the views of
+release 1.0 came from its release run (run record "Release run from a clean checkout"),
+whose clock, power and drop figures the run records keep. Figures of
 the views' checks that name an earlier database come from the views written from the
 first routed tile (run records "Project checks on bad inputs", section "Hand-off view
 checks", and "Port timing of the timing models").
@@ -129,32 +132,33 @@ Clocks
 ------
 
 The core clock ``clk`` (1.25 ns) enters at the east end of the north edge. A trunk
-carries it to the tile centre, and an H-tree feeds the quadrants, the bank channel and
-every SRAM from there. You balance the neighbouring tiles and the chip's own
-registers against its insertion delay. The specification limits it to 350 ps and the
-skew to 80 ps at SS. Release 1.0 meets the insertion delay after the tree stage but
-misses both limits once routed, so budget for the routed figures:
+carries it to a root buffer at the tile centre, eight spoke buffers beside the root each
+drive one branch, and branches, leaves and cloned clock gates carry it to the registers
+and SRAMs. You balance the neighbouring tiles and the chip's own registers against its
+insertion delay. The specification limits it to 350 ps and the skew to 80 ps at SS. The
+last whole run meets both limits after the tree stage but misses both once routed, so
+budget for the routed figures:
 
-.. list-table:: Core clock arrival of release 1.0 at SS
+.. list-table:: Core clock arrival at SS, last whole run
    :header-rows: 1
 
    * - Figure
      - Value
      - Run
    * - insertion delay after the tree stage (own check, estimate)
-     - 296.9 ps
-     - run record "Release run from a clean checkout"
+     - 308.0 ps
+     - run record "Whole run of the spoke tree, from an empty build to sign-off"
    * - skew after the tree stage (own check, latest late less earliest early)
-     - 85.3 ps
+     - 76.3 ps
      - same run
    * - insertion delay and skew, routed and extracted (own check)
-     - 399.1 ps, 164.5 ps
+     - 368.9 ps, 124.4 ps
      - same run
    * - mean arrival at the registers, routed and extracted (sign-off)
-     - 321.7 ps
+     - 293.5 ps
      - same run
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the SS model
-     - 236.1 and 253.1 ps (min, rise and fall), 367.6 and 391.6 ps (max)
+     - 246.5 and 258.1 ps (min, rise and fall), 338.8 and 355.4 ps (max)
      - same run
 
 The model's figures are taken on the routed and extracted tile without OCV, while the
@@ -231,33 +235,32 @@ a micro-bump array at 40 um pitch with the rails alternating, centred on the til
 places 7 ``VDD`` and 8 ``VSS`` sites over it (the specification, section "Bump sites").
 If your bump array falls differently on the tile, the drop must be measured again.
 
-The drop limit is 3% of 0.63 V at SS, 18.9 mV on each rail. The release run measured
+The drop limit is 3% of 0.63 V at SS, 18.9 mV on each rail. The last whole run measured
 power on the workload's activity at SS and the static drop with the feed points at the
-bump sites (run record "Release run from a clean checkout"):
+bump sites (run record "Whole run of the spoke tree, from an empty build to sign-off"):
 
-.. list-table:: Power and drop of release 1.0, workload at SS
+.. list-table:: Power and drop, workload at SS, last whole run
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power (mW)
-     - 62.9
+     - 27.51
    * - clock tree, registers, logic (mW)
-     - 3.8, 6.4, 5.5
+     - 4.10, 6.45, 5.61
    * - SRAMs (mW)
-     - 47.1, of which 11.0 are the specification's SRAM figures and the rest the kit
-       SRAM views' own power
+     - 11.36, from the specification's SRAM figures (sign-off reads run-time copies of the
+       kit's SRAM views without their own power)
    * - leakage (mW)
-     - 2.2
+     - 0.94
    * - static drop on ``VDD``
-     - 26.6 mV, 4.22%, over the limit
+     - 9.17 mV, 1.46%, worst at the receive buffer's SRAM clock buffer on the north edge
    * - static drop on ``VSS``
-     - 24.4 mV, 3.88%, over the limit
+     - 7.29 mV, 1.16%
 
-Both rails miss the limit at the SRAM supply pins near the east and west edges and in the
-north corners, which lie outside the last rows and columns of bump sites, and the SRAM
-power is counted twice. If your bump array covers the tile's edges, measure the drop
-again. The highest current of one bump site was not read.
+Release 1.0 counted the SRAM power twice (62.9 mW, with the kit views' own power) and
+read 4.22% and 3.88% of drop. If your bump array falls differently on the tile, measure
+the drop again. The highest current of one bump site was not read.
 
 Timing models and corners
 -------------------------

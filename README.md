@@ -10,72 +10,65 @@ macros, as one flat level.
 
 ![Routed tile](runs/routed.png)
 
-The picture shows the cells of the routed tile of release 1.0 (runs/release.rst): the
-shared-memory banks face each other in the middle of the south edge with their attribute
-SRAMs above them, the receive-buffer SRAMs stand on the north edge, and each core's
-instruction SRAM and register file stand at its outer edge. runs/clock_tree.png shows the
-upper clock tree over the SRAMs.
+The picture shows the cells of the routed tile of the last whole run (runs/spokes_whole.rst):
+the shared-memory banks face each other in the middle of the south edge with their
+attribute SRAMs above them, the receive-buffer SRAMs stand on the north edge, and each
+core's instruction SRAM and register file stand at its outer edge. runs/clock_tree.png
+shows the routed upper clock tree of the same run: the trunk from the clock pin at the
+northeast corner to the root, and the eight spokes and their branches.
 
 ## Status
 
-Release 1.0 is built by `make signoff` from a clean checkout (runs/release.rst). It is
-**not signed off**: the whole sign-off run ended SIGNOFF FAIL, with drc failed on 48
-markers that the pending list did not hold yet and ir, slack, clocks, electrical and
-record open, and the own clock tree and view checks failed. With the drc row added to
-the pending list, a second whole run on the same database at 78113de ended SIGNOFF
-OPEN. Every miss stands in `signoff/pending` with its figure and cause:
+The tile is **not signed off**. The last whole run (runs/spokes_whole.rst) built it from
+an empty `build/` and ran `make signoff` at ea87b29. Setup, hold, static IR drop, DRC,
+power, the bench on both netlists and every other sign-off check pass; two classes stay
+open, and the own clock tree check on the routed tile fails. With the pending list of
+this commit, the sign-off command on the same database ends SIGNOFF OPEN (see Sign-off
+below). Every miss stands in `signoff/pending` with its figure and cause:
 
 | Open miss | Best figure | Cause, and attempts recorded |
 |---|---|---|
-| Hold at FF and TT | -38.9 ps on 185 endpoints at FF, -13.0 ps on 14 at TT (was -132.6 ps on 2,070) | Mostly the banks' SRAM write-data pins and scan inputs after extraction. Hold repair at global route (runs/restitch.rst) left 8 endpoints at -7.9 ps on its estimate, and the ECO that cleared all of them on the flow's extraction did not route (runs/eco_first.rst). |
-| Setup at SS | -4.0 ps on 1 of 41,047 endpoints (was -56.0 ps on 18) | A DMA receive-engine path; the global-route estimate now reads within 5 ps of extraction (runs/estimate.rst), and the ECO that would close it did not route. |
-| Static IR drop | 4.22% on VDD, 3.88% on VSS, limit 3% | Worst at the SRAM supply pins near the east and west edges and the north corners, outside the rows and columns of bump sites (runs/drop_vdd.png). The SRAM power is also counted twice: the kit's SRAM views give 36 mW of their own on top of the 11 mW that the specification assigns. |
-| Clock-pin slew at TT | 88.6 ps on 5 of 19,553 pins, limit 60 ps | One routed leaf net of the DMA send engine is longer than the tree stage's estimate, which read 50.1 ps. |
-| Slew at SS | 377.7 ps on 40 pins in the receive buffer, limit 320 ps | Left by repair at global route on extracted wire; the ECO would repair them. |
-| Clock insertion and skew (own check) | after the tree: insertion 296.9 ps passes, skew 85.3 ps; routed and extracted: 399.1 ps and 164.5 ps (limits 350 and 80 ps) | The stage balances on a route of the clock nets alone, and the full route lengthens and spreads the leaves. About 30 ps of each skew is the spread between early and late derates. Three trees are recorded (runs/cts_first.rst, runs/cts_next.rst, runs/cts_routed.rst). |
-| DRC | 48 markers of M6.W.3 (M6 width an even multiple of its minimum) | The only new M6 shapes since the first routed tile are the upper clock tree's double-width rule (64 nm) and its vias; a width of three times the minimum would avoid the rule. The markers' shapes were not read. |
-| Hand-off model port timing (own check) | 1 of 1,387 SS checks outside 10 ps (`test_mode` setup, 21.9 ps pessimistic); FF passes | The test controls' arcs through the output gates are kept as the model writer wrote them (runs/views_ports.rst). |
-| Figure record | the rebuilt tile's figures differ from runs/signoff.csv by more than 2% | The next run with `--record` writes them. |
+| Clock insertion and skew (own check) | routed and extracted: 368.9 ps and 124.4 ps (limits 350 and 80 ps); after the tree, on the stage's estimate: 308.0 and 76.3 ps, within them | The full route lengthens the branch and leaf nets unevenly (branch 4 to leaf 52 reads 108 ps of wire), and the latest sink sits behind a delay buffer that balancing put in on the estimate. Four trees are recorded (runs/cts_first.rst, runs/cts_next.rst, runs/cts_routed.rst, runs/spokes.rst with runs/spokes_whole.rst); balancing on routed parasitics has not been tried. |
+| Clock-pin slew at TT | 73.4 ps on 6 of 19,553 pins, limit 60 ps (was 88.6 ps on 5) | Routed leaf and group nets longer than their estimate, which read 50.0 ps. The pins over the limit read 74.0 ps and more at SS, which the ECO of 17e9558 uses to size their drivers up; that ECO has not completed a run. |
+| Slew at SS | 352.3 ps on 2 pins, limit 320 ps (was 377.7 ps on 40) | One long net from a NAND2x1 whose own slew passes, so `repair_design` changes nothing; a probe that sized the driver up cleared both pins. The ECO of 17e9558 does that; it has not completed a run. |
 
-Since the first routed tile, these misses were closed at their cause: the final netlist
-now passes all 11 bench runs (the stitching stage gates `scan_out` with `test_mode`, and
-the RTL holds the transfer starts inactive during shift), power is measured, the grid's
-via stacks pass the deck (runs/grid_drc.rst), the capacitance limit and the port-register skew
-pass, and hold went from -132.6 ps on 2,070 endpoints to -38.9 ps on 185
-after the chains were restitched by clock leaf (runs/restitch.rst). The global-route
-estimate now holds within 5 ps of extraction (runs/estimate.rst).
+Closed at their cause since release 1.0, in the same run: setup (+12.9 ps at SS, was
+-4.0 ps), hold (+7.2 ps at FF, was -38.9 ps on 185 endpoints) after an ECO on the routed
+tile that now routes clean, static IR drop (1.46% on VDD and 1.16% on VSS, was 4.22% and
+3.88%) with the SRAMs' power as the specification gives it, the M6.W.3 markers (none,
+with a clock rule of three times the minimum width), the hand-off models' port timing
+(0 of 1,387 checks outside 10 ps at SS and FF), and the figure record.
 
 ## Targets
 
-Figures are from the release run at c0f3fbe (flow inputs of b1ae8f1) unless the row says
-otherwise.
+Figures are from the run of runs/spokes_whole.rst, `make signoff` at ea87b29, unless the
+row says otherwise.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | -4.0 ps on 1 of 41,047 endpoints, missed | sign-off `slack` |
-| Hold, routed and extracted | slack not negative | -38.9 ps at FF on 185 endpoints, -13.0 ps at TT on 14, missed; +6.6 ps at SS | sign-off `slack` |
-| Array clocks at SS | 2.5 ns | setup +955.8 ps (`adc0_clk`), +730.9 ps (`adc1_clk`) | final stage, flow's extraction |
+| Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | +12.9 ps | sign-off `slack` |
+| Hold, routed and extracted | slack not negative | +7.2 ps at FF, +14.1 ps at TT, +20.2 ps at SS | sign-off `slack` |
+| Array clocks at SS | 2.5 ns | setup +941.2 ps (`adc0_clk`), +767.6 ps (`adc1_clk`) | ECO stage, flow's extraction |
 | Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | sign-off `bench` |
-| Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; 100% of lines and of branches; 30 of 30 and 20 of 20 | sign-off `bench`, `coverage`, `mutants` |
-| Bench on the netlists | every run passes | 11 of 11 on the synthesized and on the final netlist, from four initial fills each | sign-off `gatesim` |
-| Core clock insertion delay at SS | 350 ps | 296.9 ps after the tree (estimate); 399.1 ps routed and extracted, missed | `make check-clock-tree`, `make check-clock-tree-routed` |
-| Core clock skew at SS (latest late less earliest early) | 80 ps | 85.3 ps after the tree (estimate); 164.5 ps routed and extracted, missed | same checks |
-| Clock-pin slew at TT | 60 ps | 88.6 ps on 5 of 19,553 pins, missed | sign-off `clocks` |
-| Port registers against the mean `clk` arrival | sign-off's bound | pass at every corner | sign-off `clocks` |
-| Slew, capacitance, fanout | the Liberty's and the SDC's | slew 377.7 ps on 40 pins at SS against 320 ps, missed; capacitance and fanout pass | sign-off `electrical` |
-| Static IR drop per rail | 3% | 4.22% on VDD (26.6 mV), 3.88% on VSS (24.4 mV), missed | sign-off `ir` |
-| Power at SS on the workload | (reported) | 62.9 mW: clock tree 3.8, registers 6.4, logic 5.5, SRAMs 47.1, of which leakage 2.2 | sign-off `power` |
-| SLVT instances | 0 | 0 at synthesis, placement, clock tree and the final database (the ECO did not complete) | `make check-vt` |
-| Starting utilization | 54% | 53.7% after rounding to whole rows | `make check-utilization` |
-| Standard cells | bar 150,000 (planned size corrected to the count at freeze) | 95,757 at synthesis | sign-off `size` |
+| Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every bench item passes; 100% of lines and of branches; 100% of mutants and of control mutants | sign-off `bench`, `coverage`, `mutants` |
+| Bench on the netlists | every run passes | pass on the synthesized and on the final netlist | sign-off `gatesim` |
+| Core clock insertion delay at SS | 350 ps | 308.0 ps after the tree (estimate); 368.9 ps routed and extracted, missed | `make check-clock-tree`, `make check-clock-tree-routed` |
+| Core clock skew at SS (latest late less earliest early) | 80 ps | 76.3 ps after the tree (estimate); 124.4 ps routed and extracted, missed | same checks |
+| Clock-pin slew at TT | 60 ps | 73.4 ps on 6 of 19,553 pins, missed | sign-off `clocks` |
+| Port registers against the mean `clk` arrival | sign-off's bound (62.5 ps) | 44.3 ps at SS | sign-off `clocks` |
+| Slew, capacitance, fanout | the Liberty's and the SDC's | slew 352.3 ps on 2 pins at SS against 320 ps, missed; capacitance and fanout pass | sign-off `electrical` |
+| Static IR drop per rail | 3% | 1.46% on VDD (9.17 mV), 1.16% on VSS (7.29 mV) | sign-off `ir` |
+| Power at SS on the workload | (reported) | 27.51 mW: clock tree 4.10, registers 6.45, logic 5.61, SRAMs 11.36, of which leakage 0.94 | sign-off `power` |
+| SLVT instances | 0 | 0 at synthesis, placement, clock tree, final stage and ECO | `make check-vt` |
+| Starting utilization | 54% | 53.63% after rounding to whole rows | `make check-utilization` |
+| Standard cells | bar 150,000 (planned size corrected to the count at freeze) | 95,639 at synthesis | sign-off `size` |
 | Die outline | 36,190 to 36,200 um2 | 36,195 um2 (231.93 x 156.06 um) | sign-off `placement`, `goals` |
-| Routing | no violation | 0 after detailed routing; 799,563 um of wire, 1,213,851 vias | detailed route stage, sign-off `routing` |
-| DRC | no class beyond a stock block's | 48 markers of M6.W.3, missed; the grid's M6.W.2 and V7.M7.EN.1 markers are gone | sign-off `drc` |
+| Routing | no violation | 0 after the ECO's detailed route; 815,584 um of wire, 1,236,177 vias | ECO stage, sign-off `routing` |
+| DRC | no class beyond a stock block's | no violation | sign-off `drc` |
 | LVS, equivalence, RTL match, crossings, structure | pass | pass | sign-off |
-| Scan chains | 16 | 16 chains restitched by clock leaf (14 on `clk`, one on each array clock); shift simulation of the restitched netlist passes on every chain (lengths 1,275 to 1,320 and 657) | `make check-scan-shift` |
+| Scan chains | 16 | 16 chains restitched by clock leaf (14 on `clk`, one on each array clock); shift simulation of the restitched netlist passes on every chain | `make check-scan-shift` |
 | No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | `make check-four-state` |
-| Hand-off views | LEF, Liberty and SDC usable alone; model ports within 10 ps of the netlist | LEF and SDC pass; ports pass at FF and miss at SS on 1 of 1,387 checks (`test_mode` setup, 21.9 ps pessimistic) | `make views-check` |
-
+| Hand-off views | LEF, Liberty and SDC usable alone; model ports within 10 ps of the netlist | pass: LEF, SDC, and 0 of 1,387 port checks outside 10 ps at SS and at FF | `make views-check` |
 
 ## Sign-off
 
@@ -86,48 +79,40 @@ the four-state reset simulation, the hand-off views and the targets that `signof
 not measure (starting utilization, zero SLVT at every stage, insertion delay and skew).
 No item is a fault of the command itself, so there is no `tool:` row.
 
-`make signoff` at c0f3fbe, from a clean checkout (runs/release.rst), ended SIGNOFF FAIL
-with 23 checks passed, drc failed on 48 markers of M6.W.3 that the pending list did not
-hold yet, and ir, slack, clocks, electrical and record open. The same run repeated on
-the same database at 78113de, with that row added, ended SIGNOFF OPEN with 23 checks
-passed and ir, drc, slack, clocks, electrical and record open. The own checks
-of that run: utilization, Vt mix, scan shift and four-state simulation pass, the clock
-tree check fails as above, and the view check passes the LEF and the stand-alone SDC
-and misses one of 1,387 port checks of the SS model (`test_mode` setup, 21.9 ps
-pessimistic).
+`make signoff SIGNOFF_RECORD=--record` at ea87b29 (runs/spokes_whole.rst) ended SIGNOFF
+FAIL with 23 checks passed: ir, drc, slack and record failed only because their pending
+rows no longer had anything to hold, and clocks and electrical were open. Its own
+checks passed except the routed clock tree check. The sign-off command run again on
+the same database with the pending list of this commit (`signoff run
+signoff/huasco_tile.toml --out build/signoff/huasco_tile_pending -j 8`) ended
+`SIGNOFF OPEN huasco_tile (not signed off): 27 passed; open: clocks, electrical`.
 
-The ECO stage (`make eco`) is written and its repair works, but its detailed route did
-not converge on the release database (runs/eco_first.rst), so the sign-off reads the
-final stage's database and the ECO's Vt mix is not in the report.
+Release 1.0 (runs/release.rst, `make signoff` at c0f3fbe) ended SIGNOFF FAIL and then
+SIGNOFF OPEN with ir, drc, slack, clocks, electrical and record open; its figures are in
+that record.
 
 ## Since release 1.0
 
-The bench gained the reset cases that the design review listed as gaps: an array reset
-on an idle core, a status request and an ADC beat in the first cycle after each array
-reset, and a start as the first flit after `rst_n` while the banks clear their
-attributes (doc/design_review.rst, Reset cases). One of them failed on the RTL of 1.0,
-which left a stopped core's error code at 0 after an array reset, and the RTL was changed.
-With that change the bench passes all 11 runs on the RTL, with 100% of lines and of
-branches and 30 of 30 mutants caught (20 of 20 in control logic), from `signoff run
---only lock,design,bench,coverage,mutants` on a work tree of the change. The layout of
-release 1.0 has the earlier RTL, and no flow has been run since.
-
-## Work after release 1.0 that no whole run has completed
-
-The flow at the head of this repository differs from the one that built release 1.0:
-the clock tree has eight spoke buffers beside the root and a wide rule of three times
-the minimum width on its upper nets, the global route stage balances the tree again on
-the route of the whole design, the ECO stage reads the final stage's SPEF and locks the
-unchanged cells, sign-off reads the ECO database, and the SRAMs' power in sign-off is
-the specification's, through run-time copies of the kit's SRAM Liberty. A clean run of
-this flow (runs/spokes.rst) completed synthesis, placement, the clock tree and the
-restitch, but its global route stage did not converge: its hold repair stopped gaining
-at about 680 buffers and went on adding one buffer an iteration, and it was stopped.
-Its tree also spread the gate outputs over 67 ps before the derates, so the skew miss
-stands. The figures in this README are therefore still those of release 1.0, and the
-head has no layout, views or sign-off verdict of its own. A probe of power and drop on
-the release database with the specification's SRAM power read 27.14 mW and 1.35% of
-drop (runs/spokes.rst); the drop row stays pending until a whole run confirms it.
+- The bench gained the reset cases that the design review listed as gaps: an array reset
+  on an idle core, a status request and an ADC beat in the first cycle after each array
+  reset, and a start as the first flit after `rst_n` while the banks clear their
+  attributes (doc/design_review.rst, Reset cases). One of them failed on the RTL of 1.0,
+  which left a stopped core's error code at 0 after an array reset, and the RTL was
+  changed. The run of runs/spokes_whole.rst has that RTL.
+- The clock tree has eight spoke buffers beside the root and a rule of three times the
+  minimum width on its upper nets; the global route stage balances it again on the route
+  of the whole design (runs/spokes.rst).
+- The global route stage's hold repair is bounded by its buffer count, and the ECO's is
+  bounded and called again at zero margin.
+- The ECO routes every signal net again on its guide after its repairs, and sign-off,
+  the views and the routed clock check read its database.
+- Sign-off takes the SRAMs' power from the specification, through run-time copies of the
+  kit's SRAM Liberty.
+- 17e9558 sizes up, in the ECO, the drivers of clock pins over 72 ps at SS and of pins
+  that `repair_design` leaves over their slew limit. It was checked on the ECO database in
+a probe session (79 clock drivers and one NAND2x1 sized up, no slew miss left on those
+parasitics, worst hold 4.9 ps before repair), but has not completed a run: the figures
+above come from the ECO of ea87b29.
 
 ## RTL freeze
 
@@ -161,7 +146,7 @@ check of its own where `signoff` has one.
 | `make gds` | Global and detailed routing, fill and the stream-out to `build/flow/final/huasco_tile.gds` |
 | `make views` | LEF abstract, SS and FF Liberty (one corner a session, port arcs timed again with the sign-off derates), netlist, SPEF, stand-alone SDC and the Vt mix of every stage, in `build/flow/views` |
 | `make views-check` | Checks the LEF against the GDS and the pin plan, loads the SDC alone with the kit's views, and compares every port of each model with the netlist |
-| `make eco` | A timing ECO on the routed database: repair with locked cells, incremental routing, fill and its own stream-out (its routing does not converge yet) |
+| `make eco` | A timing ECO on the routed database: driver sizing for slew, repair with locked cells, incremental global routing, detailed routing of every signal net on its guide, fill and its own stream-out |
 | `make check-targets` | Own checks of the targets that `signoff` does not measure: starting utilization, zero SLVT at every stage, insertion delay and skew after the tree and on the routed database |
 | `make check-scan-shift` | Flushes a pattern through each of the 16 restitched scan chains |
 | `make check-four-state` | A four-state Icarus simulation of the synthesized netlist: no control output unknown after each reset |
