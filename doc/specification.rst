@@ -724,8 +724,14 @@ A repeater on the wide trunk pays only beyond about 400 um, because a ``BUFx12``
 about 30 ps even lightly loaded, while splitting a run of length L saves 0.19 rcL²
 (about 6 ps on the 172 um trunk). The tree therefore has no repeater. The spokes cost
 about 36 ps of buffer delay, which the shorter root net pays back only in part, and four
-quadrant buffers in their place would have added one ``BUFx24`` stage (about 45 ps). The figures measured on routed wire are given in the run record
-*Clock tree on routed wire*.
+quadrant buffers in their place would have added one ``BUFx24`` stage (about 45 ps). The figures measured on routed wire are given in the run records
+*Clock tree on routed wire* and *Whole run of the spoke tree, from an empty build to
+sign-off*. In the latter the tree stage read 308.0 ps of insertion delay and 76.3 ps of
+skew, within the budget, and the routed and extracted tile read 368.9 ps and 124.4 ps:
+the full route lengthened branch and leaf nets unevenly (one branch net read 108 ps of
+wire to a leaf 48 um away, against the 5 ps above), and the latest sink sat behind a
+``BUFx2`` that balancing had put ahead of a gate that was early on the estimate. The tile
+misses both limits there.
 
 Workload loop
 -------------
