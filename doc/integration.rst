@@ -9,7 +9,8 @@ budgets are given in the Huasco tile specification.
 
 Every measured figure below names the run that measured it. The views that ``make views``
 builds from this repository come from its last whole run (run record "Whole run of the
-spoke tree, from an empty build to sign-off"), which is not signed off; the views of
+spoke tree, from an empty build to sign-off", section "Second ECO and sign-off"), whose
+routed clock tree misses the specification's insertion delay and skew; the views of
 release 1.0 came from its release run (run record "Release run from a clean checkout"),
 whose clock, power and drop figures the run records keep. Figures of
 the views' checks that name an earlier database come from the views written from the
@@ -152,13 +153,13 @@ budget for the routed figures:
      - 76.3 ps
      - same run
    * - insertion delay and skew, routed and extracted (own check)
-     - 368.9 ps, 124.4 ps
+     - 369.7 ps, 129.2 ps
      - same run
    * - mean arrival at the registers, routed and extracted (sign-off)
-     - 293.5 ps
+     - 292.9 ps
      - same run
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the SS model
-     - 246.5 and 258.1 ps (min, rise and fall), 338.8 and 355.4 ps (max)
+     - 242.4 and 257.2 ps (min, rise and fall), 339.6 and 356.3 ps (max)
      - same run
 
 The model's figures are taken on the routed and extracted tile without OCV, while the
@@ -254,9 +255,9 @@ bump sites (run record "Whole run of the spoke tree, from an empty build to sign
    * - leakage (mW)
      - 0.94
    * - static drop on ``VDD``
-     - 9.17 mV, 1.46%, worst at the receive buffer's SRAM clock buffer on the north edge
+     - 9.11 mV, 1.45%, worst at the receive buffer's SRAM clock buffer on the north edge
    * - static drop on ``VSS``
-     - 7.29 mV, 1.16%
+     - 7.33 mV, 1.16%
 
 Release 1.0 counted the SRAM power twice (62.9 mW, with the kit views' own power) and
 read 4.22% and 3.88% of drop. If your bump array falls differently on the tile, measure

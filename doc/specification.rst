@@ -727,7 +727,8 @@ about 36 ps of buffer delay, which the shorter root net pays back only in part, 
 quadrant buffers in their place would have added one ``BUFx24`` stage (about 45 ps). The figures measured on routed wire are given in the run records
 *Clock tree on routed wire* and *Whole run of the spoke tree, from an empty build to
 sign-off*. In the latter the tree stage read 308.0 ps of insertion delay and 76.3 ps of
-skew, within the budget, and the routed and extracted tile read 368.9 ps and 124.4 ps:
+skew, within the budget, and the routed and extracted tile read 368.9 ps and 124.4 ps
+(369.7 ps and 129.2 ps after an ECO that sized the drivers of slow clock pins up):
 the full route lengthened branch and leaf nets unevenly (one branch net read 108 ps of
 wire to a leaf 48 um away, against the 5 ps above), and the latest sink sat behind a
 ``BUFx2`` that balancing had put ahead of a gate that was early on the estimate. The tile

@@ -1,10 +1,10 @@
 Whole run of the spoke tree, from an empty build to sign-off
-===========================================================
+============================================================
 
 This is the first run of the spoke tree (runs/spokes.rst) that reached sign-off. It ran
 in one checkout on an empty ``build/`` (the machine had been replaced), on the pinned
 thread counts (8; 12 for detailed routing, the final stage and the ECO), from 17:37 to
-21:22 UTC. Every stage ran on the committed content of its inputs; a stage's inputs did
+22:41 UTC. Every stage ran on the committed content of its inputs; a stage's inputs did
 not change after it ran, except the ECO's, which was run again as said below.
 
 - ``make restitch``, then ``make global_route`` at ed98cd1 (the hold repair's buffer bound
@@ -14,7 +14,11 @@ not change after it ran, except the ECO's, which was run again as said below.
   every flow stage current and ran the sign-off command beside the views and the own
   checks. The signoff report is ``build/signoff/huasco_tile/report.json`` of that run.
 - ``signoff run signoff/huasco_tile.toml --out build/signoff/huasco_tile_pending -j 8``
-  on the same database, with the pending list of this commit (see "Verdict").
+  on the same database, with an updated pending list (see "Verdict of the first
+  sign-off").
+- ``make signoff SIGNOFF_RECORD=--record`` again with the ECO of 17e9558, which rebuilt
+  the ECO and the views, and the sign-off command once more with the pending list of
+  this commit (see the last two sections).
 
 Stages
 ------
@@ -150,8 +154,8 @@ The own checks of the same ``make signoff``:
      - pass: LEF, stand-alone SDC, and port timing at SS and FF (0 of 1,387 checks
        outside 10 ps at either corner)
 
-What limits the two open classes
---------------------------------
+What limited the open classes of the first sign-off
+---------------------------------------------------
 
 Slew. Both pins are the loads of one long net driven by a NAND2x1 (``u_net_rx/_17513_``,
 20.9 fF). The driver's own slew passes, so ``repair_design`` found the net and changed
@@ -173,18 +177,69 @@ estimate put ahead of an early gate. The same gate is the latest on the routed t
 that delay buffer now adds about 75 ps to the insertion. Balancing on the routed
 parasitics, which could take such buffers out again, has not been tried.
 
-Verdict
--------
+Verdict of the first sign-off
+-----------------------------
 
-See the end of this record for the verdict with the pending list of this commit.
-
-The sign-off command, run again on the same database with the pending list of this
-commit (rows for setup, hold, drop, M6.W.3, the record and the model ports removed; the
+The sign-off command, run again on the same database with the pending list of 2a127bf
+(rows for setup, hold, drop, M6.W.3, the record and the model ports removed; the
 rows for clock-pin slew, slew and the clock tree rewritten with this run's figures),
 from 21:01 to 21:22, ended::
 
    SIGNOFF OPEN huasco_tile (not signed off): 27 passed; open: clocks, electrical; not
    applicable: frozen, antenna, rebuilt, levels, faults
 
-The ECO of 17e9558, which sizes up the drivers of the two open classes, had not
-completed a run when this record was written.
+Second ECO and sign-off (17e9558)
+---------------------------------
+
+17e9558 makes the ECO size up two kinds of driver ahead of its timing repairs, on the
+final stage's parasitics: the driver of every clock net with a register, gate or SRAM
+clock pin over 72 ps at SS (the probe above found the TT misses at 74.0 ps and more at
+SS), and the driver of every pin that ``repair_design`` leaves over its slew limit. The
+rule was first tried in a probe session on the ECO database of ea87b29 (79 clock drivers
+and the NAND2x1 sized up, no slew miss left on those parasitics, worst hold 4.9 ps
+before any repair). ``make signoff SIGNOFF_RECORD=--record`` in the same checkout at
+2a127bf, whose flow inputs are those of 17e9558 (21:24 to 22:30), rebuilt only the ECO, its stream-out and the views, and ran the rest as before:
+
+- ECO: 1,067 clock pins over 72 ps at SS, 74 clock drivers sized up (gates one drive
+  up, ``clk_group_97`` from ``BUFx8`` to ``BUFx10``, five leaves); the NAND2x1 sized up
+  to NAND2x2; 499 hold buffers, worst hold +10.0 ps with the margin; every signal net
+  routed again, no violation; clk setup +10.3 ps at SS and hold +6.4 ps at FF on the
+  flow's extraction; array clocks hold +9.3 and +10.0 ps.
+- Sign-off: ``SIGNOFF FAIL huasco_tile (not signed off): 26 passed; failed: clocks,
+  electrical``, both failures being "nothing fails under the pending row: remove the
+  row". Figures: setup +10.3 ps (SS); hold +6.4 ps at FF, +16.6 ps at TT, +21.0 ps at
+  SS; clock-pin slew at TT 59.9 ps, 0 of 19,553 pins over 60 ps; slew at SS 319.1 ps
+  worst (``u_net_rx/_21475_/A``), 0 pins over 320 ps; port skew 38.2 ps against
+  62.5 ps; drop 1.45% on VDD (9.11 mV) and 1.16% on VSS (7.33 mV); power 27.51 mW
+  (clock tree 4.10, registers 6.45, logic 5.61, SRAMs 11.36, leakage 0.94); drc no
+  violation; 815,262 um of wire, 1,234,727 vias; the clock skew figure of the report
+  82.2 ps. The clock-pin slew and the slew pass with 0.1 ps and 0.9 ps to spare.
+- Own checks: utilization, Vt mix, the tree stage's clock check, scan shift and
+  four-state pass as in the first sign-off; the routed clock check fails on insertion
+  369.7 ps and skew 129.2 ps, and passes the clock-pin slew at TT (59.9 ps).
+  ``views-check`` passes: LEF, stand-alone SDC, and 0 of 1,387 port checks outside
+  10 ps at SS and at FF.
+
+Vt mix of the second ``make signoff`` (``build/flow/views/vt_mix.rpt``, excerpt; the
+final and ECO counts include fill)::
+
+   stage                R       L      SL    SRAM   macro unknown   total  result
+   synth            51252   44387       0       0      10       0   95649  pass
+   detail_place     58366   44454       0       0      10       0  102830  pass
+   cts              68957   46325       0       0      10       0  115292  pass
+   final           303794  212988       0       0      10       0  516792  pass
+   eco             304838  211157       0       0      10       0  516005  pass
+   vt: 5 stages, 0 missing, 0 failed
+
+Verdict with the pending list of this commit
+--------------------------------------------
+
+With the rows for clock-pin slew and slew removed, only the own clock tree row stands
+in the pending list. The sign-off command on the same database
+(``signoff run signoff/huasco_tile.toml --out build/signoff/huasco_tile_verdict -j 8``,
+from 22:19) ended::
+
+   SIGNOFF PASS huasco_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own clock tree check on the routed tile still fails (insertion 369.7 ps, skew
+129.2 ps), so the specification's insertion and skew targets are missed.

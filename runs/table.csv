@@ -14,3 +14,4 @@ release,RTL at 95a3668 (95757 cells),final (routed; whole sign-off run),-4.0 (SS
 eco_first,release run's final database,ECO repair and detailed route (stopped),not read after the ECO,not read,not read,10.0 after repair (flow extraction; not routed),not read,2620659 at 60% of the first pass (stopped),not read,eco_first.rst
 spokes,RTL after release 1.0 (spoke tree; clean clone at d0d293c to 9a7b2b5),global route (hold repair stopped; not converging),+0.6 (SS after the tree),0.0,791.4 (after the tree),+9.5 after the tree (FF); hold repair at global route stopped at -21.8 with 20 ps margin,not read,not run,not read,spokes.rst
 spokes_whole,RTL after release 1.0 (spoke tree; one checkout from an empty build; flow of ed98cd1 to ea87b29),ECO (routed; whole sign-off run),+12.9 (SS extracted),0.0,767.6,+7.2 (FF extracted),0 (global route),0 (ECO detailed route),21329 (design area at global route),spokes_whole.rst
+spokes_whole_sized,same database to the final stage; ECO of 17e9558 (driver sizing for clock-pin slew and slew),ECO (routed; whole sign-off run),+10.3 (SS extracted),0.0,768.2,+6.4 (FF extracted),0 (global route),0 (ECO detailed route),21329 (design area at global route),spokes_whole.rst

@@ -19,56 +19,58 @@ northeast corner to the root, and the eight spokes and their branches.
 
 ## Status
 
-The tile is **not signed off**. The last whole run (runs/spokes_whole.rst) built it from
-an empty `build/` and ran `make signoff` at ea87b29. Setup, hold, static IR drop, DRC,
-power, the bench on both netlists and every other sign-off check pass; two classes stay
-open, and the own clock tree check on the routed tile fails. With the pending list of
-this commit, the sign-off command on the same database ends SIGNOFF OPEN (see Sign-off
-below). Every miss stands in `signoff/pending` with its figure and cause:
+The tile's last whole run (runs/spokes_whole.rst) built it from an empty `build/` and
+ran `make signoff` twice in the same checkout: at ea87b29, and then with the ECO of
+17e9558, which sizes up the drivers of slow clock pins and of the last slew misses. In
+the second, every sign-off check passes; the sign-off command on that database with the
+pending list of this commit ends SIGNOFF PASS (29 checks passed). The project's own check of the routed
+clock tree still fails on insertion delay and skew, so the tile misses two of the
+specification's targets:
 
 | Open miss | Best figure | Cause, and attempts recorded |
 |---|---|---|
-| Clock insertion and skew (own check) | routed and extracted: 368.9 ps and 124.4 ps (limits 350 and 80 ps); after the tree, on the stage's estimate: 308.0 and 76.3 ps, within them | The full route lengthens the branch and leaf nets unevenly (branch 4 to leaf 52 reads 108 ps of wire), and the latest sink sits behind a delay buffer that balancing put in on the estimate. Four trees are recorded (runs/cts_first.rst, runs/cts_next.rst, runs/cts_routed.rst, runs/spokes.rst with runs/spokes_whole.rst); balancing on routed parasitics has not been tried. |
-| Clock-pin slew at TT | 73.4 ps on 6 of 19,553 pins, limit 60 ps (was 88.6 ps on 5) | Routed leaf and group nets longer than their estimate, which read 50.0 ps. The pins over the limit read 74.0 ps and more at SS, which the ECO of 17e9558 uses to size their drivers up; that ECO has not completed a run. |
-| Slew at SS | 352.3 ps on 2 pins, limit 320 ps (was 377.7 ps on 40) | One long net from a NAND2x1 whose own slew passes, so `repair_design` changes nothing; a probe that sized the driver up cleared both pins. The ECO of 17e9558 does that; it has not completed a run. |
+| Clock insertion and skew (own check) | routed and extracted: 369.7 ps and 129.2 ps (limits 350 and 80 ps); after the tree, on the stage's estimate: 308.0 and 76.3 ps, within them | The full route lengthens the branch and leaf nets unevenly (branch 4 to leaf 52 reads 108 ps of wire), and the latest sink sits behind a delay buffer that balancing put in on the estimate. Four trees are recorded (runs/cts_first.rst, runs/cts_next.rst, runs/cts_routed.rst, runs/spokes.rst with runs/spokes_whole.rst); balancing on routed parasitics has not been tried. |
 
-Closed at their cause since release 1.0, in the same run: setup (+12.9 ps at SS, was
--4.0 ps), hold (+7.2 ps at FF, was -38.9 ps on 185 endpoints) after an ECO on the routed
-tile that now routes clean, static IR drop (1.46% on VDD and 1.16% on VSS, was 4.22% and
-3.88%) with the SRAMs' power as the specification gives it, the M6.W.3 markers (none,
-with a clock rule of three times the minimum width), the hand-off models' port timing
-(0 of 1,387 checks outside 10 ps at SS and FF), and the figure record.
+Closed at their cause since release 1.0, in that run: setup (+10.3 ps at SS, was
+-4.0 ps) and hold (+6.4 ps at FF, was -38.9 ps on 185 endpoints) after an ECO on the
+routed tile that now routes clean, static IR drop (1.45% on VDD and 1.16% on VSS, was
+4.22% and 3.88%) with the SRAMs' power as the specification gives it, the M6.W.3
+markers (none, with a clock rule of three times the minimum width), the clock-pin slew
+at TT (59.9 ps, was 88.6 ps on 5 pins) and the slew at SS (319.1 ps, was 377.7 ps on 40
+pins) by driver sizing in the ECO, the hand-off models' port timing, and the figure
+record. The clock-pin slew and the slew pass by 0.1 ps and 0.9 ps. No release was made
+from this run; release 1.0 stays as it was (runs/release.rst).
 
 ## Targets
 
-Figures are from the run of runs/spokes_whole.rst, `make signoff` at ea87b29, unless the
-row says otherwise.
+Figures are from `make signoff` with the ECO of 17e9558 (runs/spokes_whole.rst, section
+"Second ECO and sign-off"), unless the row says otherwise.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | +12.9 ps | sign-off `slack` |
-| Hold, routed and extracted | slack not negative | +7.2 ps at FF, +14.1 ps at TT, +20.2 ps at SS | sign-off `slack` |
-| Array clocks at SS | 2.5 ns | setup +941.2 ps (`adc0_clk`), +767.6 ps (`adc1_clk`) | ECO stage, flow's extraction |
+| Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | +10.3 ps | sign-off `slack` |
+| Hold, routed and extracted | slack not negative | +6.4 ps at FF, +16.6 ps at TT, +21.0 ps at SS | sign-off `slack` |
+| Array clocks at SS | 2.5 ns | setup +940.8 ps (`adc0_clk`), +768.2 ps (`adc1_clk`) | ECO stage, flow's extraction |
 | Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | sign-off `bench` |
 | Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every bench item passes; 100% of lines and of branches; 100% of mutants and of control mutants | sign-off `bench`, `coverage`, `mutants` |
 | Bench on the netlists | every run passes | pass on the synthesized and on the final netlist | sign-off `gatesim` |
-| Core clock insertion delay at SS | 350 ps | 308.0 ps after the tree (estimate); 368.9 ps routed and extracted, missed | `make check-clock-tree`, `make check-clock-tree-routed` |
-| Core clock skew at SS (latest late less earliest early) | 80 ps | 76.3 ps after the tree (estimate); 124.4 ps routed and extracted, missed | same checks |
-| Clock-pin slew at TT | 60 ps | 73.4 ps on 6 of 19,553 pins, missed | sign-off `clocks` |
-| Port registers against the mean `clk` arrival | sign-off's bound (62.5 ps) | 44.3 ps at SS | sign-off `clocks` |
-| Slew, capacitance, fanout | the Liberty's and the SDC's | slew 352.3 ps on 2 pins at SS against 320 ps, missed; capacitance and fanout pass | sign-off `electrical` |
-| Static IR drop per rail | 3% | 1.46% on VDD (9.17 mV), 1.16% on VSS (7.29 mV) | sign-off `ir` |
+| Core clock insertion delay at SS | 350 ps | 308.0 ps after the tree (estimate); 369.7 ps routed and extracted, missed | `make check-clock-tree`, `make check-clock-tree-routed` |
+| Core clock skew at SS (latest late less earliest early) | 80 ps | 76.3 ps after the tree (estimate); 129.2 ps routed and extracted, missed | same checks |
+| Clock-pin slew at TT | 60 ps | 59.9 ps, 0 of 19,553 pins over | sign-off `clocks` |
+| Port registers against the mean `clk` arrival | sign-off's bound (62.5 ps) | 38.2 ps at SS | sign-off `clocks` |
+| Slew, capacitance, fanout | the Liberty's and the SDC's | slew 319.1 ps worst at SS against 320 ps, no pin over; capacitance and fanout pass | sign-off `electrical` |
+| Static IR drop per rail | 3% | 1.45% on VDD (9.11 mV), 1.16% on VSS (7.33 mV) | sign-off `ir` |
 | Power at SS on the workload | (reported) | 27.51 mW: clock tree 4.10, registers 6.45, logic 5.61, SRAMs 11.36, of which leakage 0.94 | sign-off `power` |
 | SLVT instances | 0 | 0 at synthesis, placement, clock tree, final stage and ECO | `make check-vt` |
 | Starting utilization | 54% | 53.63% after rounding to whole rows | `make check-utilization` |
 | Standard cells | bar 150,000 (planned size corrected to the count at freeze) | 95,639 at synthesis | sign-off `size` |
 | Die outline | 36,190 to 36,200 um2 | 36,195 um2 (231.93 x 156.06 um) | sign-off `placement`, `goals` |
-| Routing | no violation | 0 after the ECO's detailed route; 815,584 um of wire, 1,236,177 vias | ECO stage, sign-off `routing` |
+| Routing | no violation | 0 after the ECO's detailed route; 815,262 um of wire, 1,234,727 vias | ECO stage, sign-off `routing` |
 | DRC | no class beyond a stock block's | no violation | sign-off `drc` |
 | LVS, equivalence, RTL match, crossings, structure | pass | pass | sign-off |
 | Scan chains | 16 | 16 chains restitched by clock leaf (14 on `clk`, one on each array clock); shift simulation of the restitched netlist passes on every chain | `make check-scan-shift` |
 | No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | `make check-four-state` |
-| Hand-off views | LEF, Liberty and SDC usable alone; model ports within 10 ps of the netlist | pass: LEF, SDC, and 0 of 1,387 port checks outside 10 ps at SS and at FF | `make views-check` |
+| Hand-off views | LEF, Liberty and SDC usable alone; model ports within 10 ps of the netlist | pass: LEF, stand-alone SDC, and 0 of 1,387 port checks outside 10 ps at SS and at FF | `make views-check` |
 
 ## Sign-off
 
@@ -79,13 +81,19 @@ the four-state reset simulation, the hand-off views and the targets that `signof
 not measure (starting utilization, zero SLVT at every stage, insertion delay and skew).
 No item is a fault of the command itself, so there is no `tool:` row.
 
-`make signoff SIGNOFF_RECORD=--record` at ea87b29 (runs/spokes_whole.rst) ended SIGNOFF
-FAIL with 23 checks passed: ir, drc, slack and record failed only because their pending
-rows no longer had anything to hold, and clocks and electrical were open. Its own
-checks passed except the routed clock tree check. The sign-off command run again on
-the same database with the pending list of this commit (`signoff run
-signoff/huasco_tile.toml --out build/signoff/huasco_tile_pending -j 8`) ended
-`SIGNOFF OPEN huasco_tile (not signed off): 27 passed; open: clocks, electrical`.
+In the run of runs/spokes_whole.rst, `make signoff SIGNOFF_RECORD=--record` at ea87b29
+ended SIGNOFF FAIL with 23 checks passed (ir, drc, slack and record failed only because
+their pending rows no longer held anything; clocks and electrical open), and SIGNOFF
+OPEN with 27 passed once those rows were taken out. `make signoff
+SIGNOFF_RECORD=--record` with the ECO of 17e9558 then ended SIGNOFF FAIL with 26 passed
+and clocks and electrical failed only because their pending rows no longer held
+anything. With those rows taken out too, the sign-off command on the same database
+(`signoff run signoff/huasco_tile.toml --out build/signoff/huasco_tile_verdict -j 8`)
+ended `SIGNOFF PASS huasco_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (22:19 to 22:40). In both `make signoff` runs the own checks passed except the
+routed clock tree check, which `make signoff` reports as a failure. The database was
+built in one checkout whose stages ran at successive commits (each stage on the
+committed content of its inputs, the ECO last at 17e9558); no single `make signoff`
+from a clean checkout of this commit has been run.
 
 Release 1.0 (runs/release.rst, `make signoff` at c0f3fbe) ended SIGNOFF FAIL and then
 SIGNOFF OPEN with ir, drc, slack, clocks, electrical and record open; its figures are in
@@ -109,10 +117,8 @@ that record.
 - Sign-off takes the SRAMs' power from the specification, through run-time copies of the
   kit's SRAM Liberty.
 - 17e9558 sizes up, in the ECO, the drivers of clock pins over 72 ps at SS and of pins
-  that `repair_design` leaves over their slew limit. It was checked on the ECO database in
-a probe session (79 clock drivers and one NAND2x1 sized up, no slew miss left on those
-parasitics, worst hold 4.9 ps before repair), but has not completed a run: the figures
-above come from the ECO of ea87b29.
+  that `repair_design` leaves over their slew limit; this closed the clock-pin slew and
+  the slew.
 
 ## RTL freeze
 
