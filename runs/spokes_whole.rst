@@ -243,3 +243,11 @@ from 22:19) ended::
 
 The own clock tree check on the routed tile still fails (insertion 369.7 ps, skew
 129.2 ps), so the specification's insertion and skew targets are missed.
+
+The release bars on the same database (``signoff run signoff/huasco_tile.toml --release
+--out build/signoff/huasco_tile_release -j 6``, 22:45 to 23:11) ended::
+
+   SIGNOFF PASS huasco_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``bash .ci/run`` in a fresh clone at 1f425bc (CI=true, empty HOME) passed from 22:41 to
+22:52 with "test: 4 passed, 0 failed".

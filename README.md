@@ -93,7 +93,11 @@ ended `SIGNOFF PASS huasco_tile: 29 passed; not applicable: frozen, antenna, reb
 routed clock tree check, which `make signoff` reports as a failure. The database was
 built in one checkout whose stages ran at successive commits (each stage on the
 committed content of its inputs, the ECO last at 17e9558); no single `make signoff`
-from a clean checkout of this commit has been run.
+from a clean checkout of this commit has been run. On the same database,
+`signoff run signoff/huasco_tile.toml --release --out build/signoff/huasco_tile_release`
+(22:45 to 23:11) also ended `SIGNOFF PASS huasco_tile: 29 passed`. No release was cut
+from it, because the own clock tree check fails and the run was not one clean `make
+signoff`.
 
 Release 1.0 (runs/release.rst, `make signoff` at c0f3fbe) ended SIGNOFF FAIL and then
 SIGNOFF OPEN with ir, drc, slack, clocks, electrical and record open; its figures are in
