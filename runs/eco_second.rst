@@ -1,6 +1,10 @@
 Second timing ECO on the routed tile
 ====================================
 
+Where this record says release 1.0, it means the first whole run from a clean
+checkout (runs/release.rst), which was at first named so; release 1.0 is now the run
+of runs/release_1_0.rst.
+
 These runs made the ECO stage (``flow/eco.tcl``, ``make eco``) route to zero violations
 on the routed tile. Runs 1, 2 and 4 read the final database of the release run (see
 "Release run from a clean checkout") and the SPEF that its final stage wrote beside it.

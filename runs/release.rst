@@ -1,6 +1,10 @@
 Release run from a clean checkout
 =================================
 
+This first whole run from a clean checkout was at first named release 1.0. Release 1.0
+is now the run of runs/release_1_0.rst ("Release 1.0 run: one make signoff from a clean
+checkout"), which supersedes it; where this record says release 1.0, it means this run.
+
 This is the first whole run of ``make signoff``. The repository was cloned at b1ae8f1
 into an empty folder with an empty ``build/``, and ``make signoff`` was started at 00:08
 UTC. It built the tile through synthesis, placement, the clock tree, the restitch, global

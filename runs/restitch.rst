@@ -1,6 +1,10 @@
 Scan chains restitched by clock leaf
 ====================================
 
+Where this record says release 1.0, it means the first whole run from a clean
+checkout (runs/release.rst), which was at first named so; release 1.0 is now the run
+of runs/release_1_0.rst.
+
 The first routed tile missed hold by 132.6 ps at FF on 2,070 endpoints, most of them scan
 inputs fed by a flip-flop on another clock leaf, while the tree stage had already put in
 10,869 hold buffers. The chains were stitched before the tree, in bands from the west edge

@@ -1,6 +1,10 @@
 Whole run of the spoke tree, from an empty build to sign-off
 ============================================================
 
+Where this record says release 1.0, it means the first whole run from a clean
+checkout (runs/release.rst), which was at first named so; release 1.0 is now the run
+of runs/release_1_0.rst.
+
 This is the first run of the spoke tree (runs/spokes.rst) that reached sign-off. It ran
 in one checkout on an empty ``build/`` (the machine had been replaced), on the pinned
 thread counts (8; 12 for detailed routing, the final stage and the ECO), from 17:37 to

@@ -10,8 +10,9 @@ estimate,RTL at 38f770b (routed tile of df92a55),analysis of global route agains
 grid_drc,grid-only layouts of the floorplan,power grid and stream-out,not run,not run,not run,not run,not run,0 M6.W.2 and 0 V7.M7.EN.1 (was 282 and 59),no cells,grid_drc.rst
 cts_routed,RTL at 38f770b (scan-stitched placement),clock tree with the clock nets routed,2.3 (SS),0.0,not read,-6.9 (FF),not read,not run,not read,cts_routed.rst
 restitch_trial,RTL at 95a3668 (trial tree),restitch and a trial global route,-40.4 (SS placement estimate),not read,not read,-55.1 (FF global route; stopped),not read,not run,not read,restitch.rst
-release,RTL at 95a3668 (95757 cells),final (routed; whole sign-off run),-4.0 (SS extracted),-4.0,730.9,-38.9 (FF extracted),0 (global route),0 (detailed route),21073 (design area),release.rst
+release,RTL at 95a3668 (95757 cells; first whole run from a clean checkout),final (routed; whole sign-off run),-4.0 (SS extracted),-4.0,730.9,-38.9 (FF extracted),0 (global route),0 (detailed route),21073 (design area),release.rst
 eco_first,release run's final database,ECO repair and detailed route (stopped),not read after the ECO,not read,not read,10.0 after repair (flow extraction; not routed),not read,2620659 at 60% of the first pass (stopped),not read,eco_first.rst
 spokes,RTL after release 1.0 (spoke tree; clean clone at d0d293c to 9a7b2b5),global route (hold repair stopped; not converging),+0.6 (SS after the tree),0.0,791.4 (after the tree),+9.5 after the tree (FF); hold repair at global route stopped at -21.8 with 20 ps margin,not read,not run,not read,spokes.rst
 spokes_whole,RTL after release 1.0 (spoke tree; one checkout from an empty build; flow of ed98cd1 to ea87b29),ECO (routed; whole sign-off run),+12.9 (SS extracted),0.0,767.6,+7.2 (FF extracted),0 (global route),0 (ECO detailed route),21329 (design area at global route),spokes_whole.rst
 spokes_whole_sized,same database to the final stage; ECO of 17e9558 (driver sizing for clock-pin slew and slew),ECO (routed; whole sign-off run),+10.3 (SS extracted),0.0,768.2,+6.4 (FF extracted),0 (global route),0 (ECO detailed route),21329 (design area at global route),spokes_whole.rst
+release_1_0,release 1.0 (clean clone at 0e50ad7; one make signoff from an empty build),ECO (routed; whole sign-off run),+7.6 (SS extracted),0.0,771.9,+1.5 (FF extracted),0 (global route),0 (ECO detailed route),21332 (design area at global route),release_1_0.rst

@@ -1,6 +1,10 @@
 Port timing of the timing models
 ================================
 
+Where this record says release 1.0, it means the first whole run from a clean
+checkout (runs/release.rst), which was at first named so; release 1.0 is now the run
+of runs/release_1_0.rst.
+
 ``make views-check-ports`` failed on the SS and FF models of the first routed tile, with
 1,108 of 1,387 checks outside 10 ps at SS and 593 at FF. These runs traced the causes and
 rewrote the model arcs in ``flow/views.tcl``. Every run read ``build/handoff_dev/final.odb``,
