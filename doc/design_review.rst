@@ -19,7 +19,8 @@ Results
 The results in the tables below come from the runs listed here. A result of pass means
 that every testbench run named in the row passed on the RTL and on the synthesized
 netlist. The final netlist and the whole sign-off run are judged by the
-release run of release 1.0, whose results are in the column Release run.
+release run of release 1.0 (run record "Release 1.0 run: one make signoff from a clean
+checkout"), whose results are in the column Release run.
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +42,21 @@ release run of release 1.0, whose results are in the column Release run.
    * - ``make model``, Protocol models, section Results
      - not recorded
      - no error in either model, each of the five broken variants fails as it should
-   * - sign-off check ``gatesim`` on the final netlist, and the whole sign-off run of
-       ``make signoff`` (run record "Release run from a clean checkout")
+   * - the first whole run from a clean checkout, at first named release 1.0: sign-off
+       check ``gatesim`` on the final netlist, and the whole sign-off run of ``make
+       signoff`` (run record "Release run from a clean checkout")
      - c0f3fbe with the flow inputs of b1ae8f1
      - 11 of 11 runs pass on the final netlist from each fill; the whole run ended SIGNOFF FAIL (drc) with ir, slack, clocks, electrical and record open
+   * - release run of release 1.0: ``make signoff SIGNOFF_RECORD=--record`` in a clean
+       clone, with the sign-off checks ``bench``, ``coverage``, ``mutants`` and
+       ``gatesim`` on the synthesized and the final netlist (run record "Release 1.0 run:
+       one make signoff from a clean checkout")
+     - 0e50ad7
+     - 16 of 16 bench items pass, ``bench_mvm_cycles`` 79.89; 100% of lines and of
+       branches, 100% of mutants and of control mutants; 11 of 11 runs pass on the
+       synthesized and on the final netlist from each fill, the reset cases included;
+       the whole run ended SIGNOFF FAIL (clocks: clock-pin slew at TT), and the own
+       routed clock tree check failed
 
 First review
 ------------
@@ -180,11 +192,14 @@ First review
      - ``make check-clock-tree`` and ``make check-clock-tree-routed`` measure
        insertion delay and skew at SS over every flip-flop and SRAM clock pin on
        ``clk``. The figures are those of run 5 in the run record "Clock tree on routed
-       wire", where the check read the SS SPEF of the tree stage's clock route. This
-       tree has not yet been measured after detailed routing.
+       wire", where the check read the SS SPEF of the tree stage's clock route. The
+       column Release run gives the spoke tree of release 1.0, after the tree and after
+       detailed routing and extraction.
      - insertion passes at 321.5 ps (limit 350 ps), skew fails at 94.4 ps (limit
        80 ps)
-     - insertion 296.9 ps passes and skew 85.3 ps misses after the tree (estimate); clock-pin slew at TT misses on 5 pins
+     - after the tree (estimate) insertion 308.0 ps and skew 76.3 ps pass; routed and
+       extracted, insertion 375.0 ps and skew 130.0 ps miss, and the clock-pin slew at
+       TT misses on 4 pins (61.1 ps)
 
 Second review
 -------------
@@ -295,7 +310,9 @@ left by the attribute clear is checked.
 
 The results of this section come from ``signoff run signoff/huasco_tile.toml --only
 lock,design,bench`` (build/resets_dev/bench) and ``--only gatesim``
-(build/resets_dev/gatesim), on 373cb3c with the cases of this section.
+(build/resets_dev/gatesim), on 373cb3c with the cases of this section. The column
+Release run gives the sign-off checks ``bench`` and ``gatesim`` of the release run of
+release 1.0 at 0e50ad7, whose bench holds these cases.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +331,7 @@ lock,design,bench`` (build/resets_dev/bench) and ``--only gatesim``
        random beats, and the link credits are checked.
      - covered
      - pass
-     - not in release 1.0, whose bench came before these cases
+     - pass, also on the final netlist
    * - ``rst_adc0_n`` alone
      - ``reset_array`` (array 0 reset: core stopped, core in a loop, in an MVM)
      - Asserted with core 0 stopped, with core 0 in a loop of a send and a jump, and
@@ -324,7 +341,7 @@ lock,design,bench`` (build/resets_dev/bench) and ``--only gatesim``
        compared with the model. Core 0 runs none of the MVMs left in its program.
      - covered
      - fail before the RTL change (error code 0 with core 0 stopped), pass after it
-     - not in release 1.0, whose bench came before these cases
+     - pass, also on the final netlist
    * - ``rst_adc1_n`` alone
      - ``reset_array`` (array 1 reset: core stopped, core in a loop, in an MVM),
        ``review`` (row 3)
@@ -332,7 +349,7 @@ lock,design,bench`` (build/resets_dev/bench) and ``--only gatesim``
        ``reset_array``, and it is idle in ``review``.
      - covered
      - fail before the RTL change (error code 0 with core 1 stopped), pass after it
-     - not in release 1.0, whose bench came before these cases
+     - pass, also on the final netlist
    * - ``rst_n`` in mid-traffic
      - ``reset_core`` (traffic), ``review`` (row 8)
      - In ``reset_core``, 20 cycles after core 0's third MVM starts, with the array
@@ -342,20 +359,20 @@ lock,design,bench`` (build/resets_dev/bench) and ``--only gatesim``
        In ``review``, during core 0's second MVM, followed by a correct MVM.
      - covered
      - pass
-     - not in release 1.0, whose bench came before these cases
+     - pass, also on the final netlist
    * - ``rst_adc0_n`` in mid-traffic
      - ``reset_array`` (array 0)
      - 20 cycles after the fourth MVM of core 0 starts, with DAC and ADC beats in
        flight.
      - covered
      - fail before the RTL change, on the stopped-core reply of the same run; pass after it
-     - not in release 1.0, whose bench came before these cases
+     - pass, also on the final netlist
    * - ``rst_adc1_n`` in mid-traffic
      - ``reset_array`` (array 1), ``review`` (row 3)
      - As for array 0, on core 1.
      - covered
      - fail before the RTL change, on the stopped-core reply of the same run; pass after it
-     - not in release 1.0, whose bench came before these cases
+     - pass, also on the final netlist
    * - Access in the first cycle after ``rst_n``
      - ``reset_core`` (traffic), ``review2`` (attributes 1 and 2, attribute clear)
      - Each array sends a beat in its first array cycle after ``rst_n`` rises. On the
@@ -370,7 +387,7 @@ lock,design,bench`` (build/resets_dev/bench) and ``--only gatesim``
        complete, and core 1's load must wait until core 0 stores its word again.
      - covered, with the stray count left open in ``reset_core``
      - pass
-     - not in release 1.0, whose bench came before these cases
+     - pass, also on the final netlist
    * - Access in the first cycle after ``rst_adc0_n``
      - ``reset_array`` (array 0 reset: core stopped, core in a loop, in an MVM)
      - Array 0 sends a beat in its first array cycle after each release, and a status
@@ -382,14 +399,14 @@ lock,design,bench`` (build/resets_dev/bench) and ``--only gatesim``
        16 credits that the tile then holds.
      - covered, with the stray count left open after the reset in an MVM
      - fail before the RTL change, on the stopped-core reply of the same run; pass after it
-     - not in release 1.0, whose bench came before these cases
+     - pass, also on the final netlist
    * - Access in the first cycle after ``rst_adc1_n``
      - ``reset_array`` (array 1 reset: core stopped, core in a loop, in an MVM)
      - As for array 0. After the reset in an MVM, core 1 is started again more than
        900 cycles later, after a status request.
      - covered, with the stray count left open after the reset in an MVM
      - fail before the RTL change, on the stopped-core reply of the same run; pass after it
-     - not in release 1.0, whose bench came before these cases
+     - pass, also on the final netlist
 
 Every run also releases the three resets together at power-up, and ``reset_core``
 asserts all three again after it shifts the chains in mid-traffic. After that second
@@ -399,10 +416,11 @@ tile starts no packet and no MVM in the 100 cycles after it.
 These cases found one fault of the RTL. It set error code 3 only when an array reset met
 a core that was running or had an MVM pending (``array_error`` in ``core_issue``), so a
 stopped core kept its code, which the specification does not provide for (Huasco tile
-specification, Resets). After release 1.0 the RTL sets the code on a stopped core too.
+specification, Resets). After the first whole run the RTL sets the code on a stopped
+core too.
 The results above marked fail are those of the RTL before that change; with it, every
 run passes on the RTL, with 100% of lines and of branches and 30 of 30 mutants caught (20
-of 20 in control logic). The layout of release 1.0 still has the earlier RTL.
+of 20 in control logic). Release 1.0 has the changed RTL.
 
 These gaps remain, each with what a test for it must do:
 

@@ -7,15 +7,15 @@ macros. You integrate it from its hand-off views alone. The behaviour at the por
 specified in the Huasco tile interface, and the reasons behind the floorplan and the
 budgets are given in the Huasco tile specification.
 
-Every measured figure below names the run that measured it. The views that ``make views``
-builds from this repository come from its last whole run (run record "Whole run of the
-spoke tree, from an empty build to sign-off", section "Second ECO and sign-off"), whose
-routed clock tree misses the specification's insertion delay and skew; the views of
-release 1.0 came from its release run (run record "Release run from a clean checkout"),
-whose clock, power and drop figures the run records keep. Figures of
-the views' checks that name an earlier database come from the views written from the
-first routed tile (run records "Project checks on bad inputs", section "Hand-off view
-checks", and "Port timing of the timing models").
+Every measured figure below names the run that measured it. The views of release 1.0
+are those that its release run built (run record "Release 1.0 run: one make signoff from
+a clean checkout", ``make signoff`` in a clean clone of 0e50ad7), and the figures below
+come from that run unless they name another. The tile of that run is not signed off: its
+routed clock tree misses the specification's insertion delay and skew, and four clock
+pins miss the clock-pin slew limit at TT by 1.1 ps (section Clocks). Figures of the
+views' checks that name an earlier database come from the views written from the first
+routed tile (run records "Project checks on bad inputs", section "Hand-off view checks",
+and "Port timing of the timing models").
 
 Views
 -----
@@ -59,9 +59,9 @@ from x = 229.77 um to the east edge holds no shape of the tile.
 
 Every signal pin is a rectangle 24 nm wide and 84 nm deep on the die edge. The placer sets the pin
 positions within each edge's range in every run, so take them from the release
-abstract. In the first routed tile they lie as follows.
+abstract. In the abstract of release 1.0 they lie as follows (pin centres).
 
-.. list-table:: Pin map of the first routed tile
+.. list-table:: Pin map of release 1.0
    :header-rows: 1
 
    * - Edge
@@ -73,7 +73,7 @@ abstract. In the first routed tile they lie as follows.
      - M5
      - ``net_rx_*``, ``net_tx_*``
      - 266
-     - x = 80.8 to 159.0 um
+     - x = 81.0 to 159.0 um
    * - north, east end
      - M5
      - ``clk``
@@ -83,12 +83,12 @@ abstract. In the first routed tile they lie as follows.
      - M5
      - ``dac0_*``, ``adc0_*``, ``adc0_clk``
      - 197
-     - x = 2.4 to 47.2 um
+     - x = 1.9 to 86.2 um
    * - south, east half
      - M5
      - ``dac1_*``, ``adc1_*``, ``adc1_clk``
      - 197
-     - x = 161.4 to 198.1 um
+     - x = 161.6 to 198.1 um
    * - west
      - M4
      - ``rst_n``, ``rst_adc0_n``, ``rst_adc1_n``, ``test_mode``, ``scan_en``,
@@ -137,10 +137,10 @@ carries it to a root buffer at the tile centre, eight spoke buffers beside the r
 drive one branch, and branches, leaves and cloned clock gates carry it to the registers
 and SRAMs. You balance the neighbouring tiles and the chip's own registers against its
 insertion delay. The specification limits it to 350 ps and the skew to 80 ps at SS. The
-last whole run meets both limits after the tree stage but misses both once routed, so
+release run meets both limits after the tree stage but misses both once routed, so
 budget for the routed figures:
 
-.. list-table:: Core clock arrival at SS, last whole run
+.. list-table:: Core clock arrival at SS, release run of release 1.0
    :header-rows: 1
 
    * - Figure
@@ -148,22 +148,25 @@ budget for the routed figures:
      - Run
    * - insertion delay after the tree stage (own check, estimate)
      - 308.0 ps
-     - run record "Whole run of the spoke tree, from an empty build to sign-off"
+     - run record "Release 1.0 run: one make signoff from a clean checkout"
    * - skew after the tree stage (own check, latest late less earliest early)
      - 76.3 ps
      - same run
    * - insertion delay and skew, routed and extracted (own check)
-     - 369.7 ps, 129.2 ps
+     - 375.0 ps, 130.0 ps
      - same run
    * - mean arrival at the registers, routed and extracted (sign-off)
-     - 292.9 ps
+     - 294.2 ps
      - same run
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the SS model
-     - 242.4 and 257.2 ps (min, rise and fall), 339.6 and 356.3 ps (max)
+     - 247.1 and 260.4 ps (min, rise and fall), 344.6 and 361.4 ps (max)
      - same run
 
 The model's figures are taken on the routed and extracted tile without OCV, while the
-tree stage's figures rest on placement parasitics. The timing models give the insertion
+tree stage's figures rest on placement parasitics. The specification limits the slew at
+every clock pin to 60 ps at TT. In the release run four flip-flops of core 0's output
+crossbar, all behind one clock-gate clone, read 61.1 ps; the other 19,549 clock pins pass.
+Setup and hold at every corner were timed with these slews and pass. The timing models give the insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, and their
 clock-to-output and setup arcs already contain the tree. So you time the tile as a
 cell whose clock pin has no tree of its own behind it, and you must not add the
@@ -195,21 +198,29 @@ Test
 ----
 
 The tile has 16 scan chains: chains 0 to 13 shift on ``clk``, chain 14 on ``adc0_clk``
-and chain 15 on ``adc1_clk``. Their lengths, from the stitching stage of the first
-routed tile, are:
+and chain 15 on ``adc1_clk``. After the clock tree the restitch stage orders the
+flip-flops of each chain by clock leaf, which changes the lengths of the chains on
+``clk``. Their lengths in the netlist of release 1.0 (``chains.tsv`` of the restitch
+stage of the release run) are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flip-flops each
-   * - 0 to 12
+     - Flip-flops
+   * - 0, 1, 2, 3
      - ``clk``
-     - 1,302
-   * - 13
+     - 1,289, 1,312, 1,307, 1,322
+   * - 4, 5, 6, 7
      - ``clk``
-     - 1,303
+     - 1,285, 1,318, 1,275, 1,331
+   * - 8, 9, 10, 11
+     - ``clk``
+     - 1,318, 1,308, 1,285, 1,282
+   * - 12, 13
+     - ``clk``
+     - 1,292, 1,305
    * - 14
      - ``adc0_clk``
      - 657
@@ -218,7 +229,9 @@ routed tile, are:
      - 657
 
 Every flip-flop of a chain inverts, so ``scan_out[k]`` gives the bit that entered
-``scan_in[k]`` one chain length earlier, inverted where the length is odd (chains 13, 14 and 15).
+``scan_in[k]`` one chain length earlier, inverted where the length is odd (chains 0, 2,
+4, 6, 7, 10, 13, 14 and 15). The lengths may change from one layout to the next; take
+them from the netlist that you receive.
 To shift, you set ``test_mode`` and ``scan_en`` to 1 and run every clock at 10 ns from
 its own port. The reset synchronizers and the clock gates are then bypassed. To return
 to functional mode, assert all three resets, clear ``scan_en`` and ``test_mode``, start
@@ -236,30 +249,31 @@ a micro-bump array at 40 um pitch with the rails alternating, centred on the til
 places 7 ``VDD`` and 8 ``VSS`` sites over it (the specification, section "Bump sites").
 If your bump array falls differently on the tile, the drop must be measured again.
 
-The drop limit is 3% of 0.63 V at SS, 18.9 mV on each rail. The last whole run measured
+The drop limit is 3% of 0.63 V at SS, 18.9 mV on each rail. The release run measured
 power on the workload's activity at SS and the static drop with the feed points at the
-bump sites (run record "Whole run of the spoke tree, from an empty build to sign-off"):
+bump sites (run record "Release 1.0 run: one make signoff from a clean checkout"):
 
-.. list-table:: Power and drop, workload at SS, last whole run
+.. list-table:: Power and drop, workload at SS, release run of release 1.0
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power (mW)
-     - 27.51
+     - 27.52
    * - clock tree, registers, logic (mW)
-     - 4.10, 6.45, 5.61
+     - 4.10, 6.44, 5.62
    * - SRAMs (mW)
      - 11.36, from the specification's SRAM figures (sign-off reads run-time copies of the
        kit's SRAM views without their own power)
    * - leakage (mW)
      - 0.94
    * - static drop on ``VDD``
-     - 9.11 mV, 1.45%, worst at the receive buffer's SRAM clock buffer on the north edge
+     - 9.63 mV, 1.53%, worst at the receive buffer's SRAM clock buffer on the north edge
    * - static drop on ``VSS``
-     - 7.33 mV, 1.16%
+     - 7.20 mV, 1.14%, worst at a branch buffer of the clock tree near the centre
 
-Release 1.0 counted the SRAM power twice (62.9 mW, with the kit views' own power) and
+The first whole run from a clean checkout (run record "Release run from a clean
+checkout") counted the SRAM power twice (62.9 mW, with the kit views' own power) and
 read 4.22% and 3.88% of drop. If your bump array falls differently on the tile, measure
 the drop again. The highest current of one bump site was not read.
 
@@ -349,8 +363,10 @@ These limits remain, because a Liberty model of this kind cannot represent them:
 The hand-off SDC is for timing the tile's netlist with its SPEF. It loads with the
 netlist and the kit's Liberty alone and sources nothing (``make views-check-sdc``).
 Its port delays count from a reference pin, the register nearest the mean arrival
-of its clock, and its head lists those mean arrivals at SS. For the first routed tile
-they are 463.3 ps on ``clk``, 242.6 ps on ``adc0_clk`` and 214.7 ps on ``adc1_clk``.
+of its clock, and its head lists those mean arrivals at SS. In the SDC of release 1.0
+they are 294.2 ps on ``clk``, 218.5 ps on ``adc0_clk`` and 207.2 ps on ``adc1_clk``; for
+the first routed tile, whose tree was an earlier one, they were 463.3, 242.6 and
+214.7 ps.
 
 Port-timing tolerance
 ---------------------

@@ -711,7 +711,8 @@ clock nets, before balancing. This leaves 24 ps against 350 ps for routing and f
 balancing, which slows the early leaves and gates towards the late ones. The tree stage
 balances on a route of the clock nets alone, and the global route stage balances again
 on the route of the whole design, whose estimate of the clock arrivals stood within
-9 ps (one sigma) of extracted wire in the release run. There, leaves and gates that
+9 ps (one sigma) of extracted wire in the first whole run from a clean checkout (run
+record "Release run from a clean checkout"). There, leaves and gates that
 stay late are also stepped up in size, and a gate or group buffer that stays more than
 15 ps early gets a ``BUFx2`` ahead of its clock input. The skew is measured as the latest late
 arrival minus the earliest early one, so the 10% between the derates on the whole path
@@ -724,15 +725,9 @@ A repeater on the wide trunk pays only beyond about 400 um, because a ``BUFx12``
 about 30 ps even lightly loaded, while splitting a run of length L saves 0.19 rcL²
 (about 6 ps on the 172 um trunk). The tree therefore has no repeater. The spokes cost
 about 36 ps of buffer delay, which the shorter root net pays back only in part, and four
-quadrant buffers in their place would have added one ``BUFx24`` stage (about 45 ps). The figures measured on routed wire are given in the run records
-*Clock tree on routed wire* and *Whole run of the spoke tree, from an empty build to
-sign-off*. In the latter the tree stage read 308.0 ps of insertion delay and 76.3 ps of
-skew, within the budget, and the routed and extracted tile read 368.9 ps and 124.4 ps
-(369.7 ps and 129.2 ps after an ECO that sized the drivers of slow clock pins up):
-the full route lengthened branch and leaf nets unevenly (one branch net read 108 ps of
-wire to a leaf 48 um away, against the 5 ps above), and the latest sink sat behind a
-``BUFx2`` that balancing had put ahead of a gate that was early on the estimate. The tile
-misses both limits there.
+quadrant buffers in their place would have added one ``BUFx24`` stage (about 45 ps). The
+tree as built in release 1.0, and its figures on routed wire, are given in `As built in
+release 1.0`_; the tile misses both limits there.
 
 Workload loop
 -------------
@@ -1097,6 +1092,175 @@ the tile's centre to try another alignment.
 Power for the drop is taken at SS, the corner of the limit, on the final netlist with
 extracted parasitics and the activity of the whole workload run (``+test=workload``),
 and the SRAMs add the figures in `IR drop`_.
+
+As built in release 1.0
+-----------------------
+
+This section gives the floorplan, the grid and the clock tree as the release run of
+release 1.0 built them (run record "Release 1.0 run: one make signoff from a clean
+checkout", ``make signoff`` in a clean clone of 0e50ad7), and derives their sizes and
+margins from that run's figures. The tile of that run is not signed off: it misses the
+insertion delay and skew of the core clock and, on four clock pins, the clock-pin slew.
+
+Floorplan as built
+~~~~~~~~~~~~~~~~~~
+
+The outline follows `Outline`_ with the cell area of the synthesized netlist in place of
+the estimate. The floorplan stage reads 95,649 instances (95,639 cells by sign-off's
+count, and the ten SRAMs) with 12,811.1 um² of standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells and SRAMs, 12,811.1 + 5,711.6
+     - 18,522.7 um²
+   * - core area at 54%, 18,522.7 / 0.54
+     - 34,301 um²
+   * - height, square root of (34,301 / 1.5)
+     - 151.2 um
+   * - core as built, rounded to whole rows and sites
+     - 227.61 x 151.74 um, 34,537.5 um², 53.63% (limit 54% +- 1)
+   * - die, with 2.16 um on every side
+     - 231.93 x 156.06 um, 36,195 um²
+
+The SRAMs, pins and regions stand as in `Floorplan`_. The pins lie on the edges that the
+plan gives. The array ports of core 0 span x = 1.9 to 86.2 um and those of core 1
+x = 161.6 to 198.1 um on the south edge, the network ports x = 81.0 to 159.0 um and the
+clock pin x = 211.98 um on the north edge, and the reset, mode and scan ports y = 4.5 to
+82.8 um on the west edge. After the repairs of the global route stage the design area is
+21,332 um² (62% of the core), and sign-off counts 15,525.7 um² of standard cells with
+fill and taps left out.
+
+Grid as built
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+   * - M1, M2
+     - rails on every row, 18 nm wide
+   * - M5
+     - straps 120 nm wide in pairs at 5.4 um pitch
+   * - M6
+     - straps 288 nm wide at 5.4 um pitch, with gaps of 2.4 um under the M8 straps
+   * - M8, M9
+     - straps 1.6 um wide at 10.8 um pitch for each rail, 14 on M8 and 21 on M9 per rail,
+       which carry the supply pins
+   * - vias
+     - M5 to M6, M5 to M8 in stacks of at most 8 rows, M8 to M9
+
+The supply enters at the 15 bump sites of `Bump sites`_. The release run measured
+27.52 mW at SS on the workload, 43.7 mA for each rail at 0.63 V, or 6.2 mA for each of
+the 7 ``VDD`` sites and 5.5 mA for each of the 8 ``VSS`` sites on average. The drop
+against the limit of 18.9 mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+     - Margin
+   * - ``VDD``
+     - 9.63 mV (1.53%), at the receive buffer's SRAM clock buffer on the north edge,
+       35 um north of the last row of sites
+     - 9.27 mV
+   * - ``VSS``
+     - 7.20 mV (1.14%), at branch buffer 7 near the centre
+     - 11.70 mV
+
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Core clock tree cells as built (ECO netlist)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+   * - trunk buffer under the pin, root
+     - ``BUFx12``, ``BUFx24``
+   * - spokes
+     - 8, ``BUFx6f`` to ``BUFx12f`` after balancing
+   * - branches
+     - 8 ``BUFx24``
+   * - leaves
+     - 120, ``BUFx4`` to ``BUFx12`` after balancing
+   * - clock-gate clones
+     - 822, ``ICGx1`` to ``ICGx5`` (116 ``ICGx5``)
+   * - group buffers of the free flip-flops
+     - 233, ``BUFx2`` to ``BUFx10``
+   * - delay buffers ahead of early gates and groups
+     - 374 ``BUFx2``: 224 from the tree stage and 150 from the global route stage
+
+The tree stage's check on its own estimate reads 308.0 ps of insertion delay and 76.3 ps
+of skew at SS, within 350 and 80 ps, and 50.0 ps of clock-pin slew at TT. After the
+global route stage balanced the tree on the route of the whole design, its estimate read
+arrivals of 52.0 ps at the trunk buffer, 112.1 ps at the root, 143.1 to 154.4 ps at the
+spokes, 187.5 to 204.7 ps at the branches, 241.6 to 280.3 ps at the leaves and 293.9 to
+360.8 ps at the gates.
+
+On the routed and extracted tile the same check reads 375.0 ps of insertion delay and
+130.0 ps of skew, 25 ps and 50 ps over the limits. The late arrivals spread over 88.7 ps,
+where `Clock tree stages`_ leaves 51 ps once the derates have taken their 29 ps. The latest
+sink lies behind branch 7, leaf 98 and a delay buffer that balancing put in on the
+estimate. From branch 7's output to leaf 98's output the path reads 85.1 ps, wire and
+leaf together, against 46 ps in the stage table. The routed wire from branch 4 to its
+leaves reads 12 to 51 ps and from branch 7 3 to 36 ps, against 4 to 18 ps on the other
+six branches and the 5 ps of the stage table. In the global route stage's guides, branches 4 and 7 run mostly on M4 and
+M5 at minimum width, while the other six run on M6 and M7 under the wide rule; a whole
+route of the same database puts all eight on M6 and M7, so an incremental route of that
+stage moves them. A probe that kept the upper tree on M6 and M7 through that stage cut
+the leaf wire of branches 4 and 7 to at most 26 and 27 ps, but its spoke wires grew
+slower and it read 389.8 ps and 134.4 ps before the ECO, so that move is not the whole
+cause (same run record). Four flip-flops behind one ``ICGx5`` clone of 24 loads read 61.1 ps
+of clock-pin slew at TT (79.0 ps at SS), where an ``ICGx5`` at 23 fF gives 40 ps at TT;
+the ECO had no stronger gate to give it.
+
+Margins at release
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - Limit
+     - Margin
+   * - setup on ``clk`` at SS, routed and extracted
+     - +7.6 ps
+     - 0
+     - 7.6 ps, 0.6% of the period
+   * - hold at FF
+     - +1.5 ps
+     - 0
+     - 1.5 ps, beside the 10 ps of hold uncertainty
+   * - setup on ``adc0_clk`` and ``adc1_clk`` at SS
+     - +940.9 and +771.9 ps
+     - 0
+     - 38% and 31% of the period
+   * - port registers on ``clk`` from the mean arrival at SS
+     - 51.5 ps
+     - 62.5 ps
+     - 11.0 ps
+   * - slew at SS
+     - 316.7 ps
+     - 320 ps
+     - 3.3 ps
+   * - static drop, worst rail
+     - 1.53%
+     - 3%
+     - 1.47 points
+   * - insertion delay and skew at SS, routed
+     - 375.0 and 130.0 ps
+     - 350 and 80 ps
+     - missed by 25.0 and 50.0 ps
+   * - clock-pin slew at TT
+     - 61.1 ps
+     - 60 ps
+     - missed by 1.1 ps
 
 Size
 ----

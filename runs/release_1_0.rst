@@ -12,6 +12,9 @@ those that this run wrote in ``build/flow/views``. runs/signoff.csv is the figur
 that ``--record`` wrote. runs/routed.png and runs/clock_tree.png were drawn from this
 run's ECO database with ``flow/image.tcl`` and ``flow/tree_image.tcl``.
 
+Probe sessions of 2 or 3 threads ran beside the run on the spare cores (sections below);
+they read copies of its databases and wrote nothing into its build folder.
+
 After the run, the pending list of the release commit was put into the clone, and the
 sign-off command was run twice more on the same database, once for the verdict and once
 with ``--release`` (see the last sections).
@@ -159,25 +162,82 @@ stronger cell: ICGx5 is the strongest whole drive, and the ECO bars the kit's fr
 and ``DC`` drives. The earlier run (runs/spokes_whole.rst) read 59.9 ps, 0.1 ps inside
 the limit. A fix must split such a gate's load or let the ECO take a stronger gate.
 
-Clock tree. The latest sink reads 375.0 ps, behind branch 7, leaf 98 (85.1 ps of wire
-from the branch to that leaf) and a delay buffer (``clk_delay_354``, 40.6 ps) that
-balancing put in on the estimate. In the global route stage's guides of this run,
-branches 4 and 7 run mostly on M4 and M5 (branch 4: M4 99.8 um, M5 120.3, M6 20.5, M7
-63.3; branch 7: M4 55.9, M5 151.6, M6 29.6, M7 34.2), where the other six branches run
-on M6 and M7 under the wide clock rule. A probe session that read the stage's database
-and routed the whole design again put both on M6 and M7 (branch 4: M6 122.5 um, M7
-186.4; branch 7: M6 101.5, M7 174.4). A second probe, which ran the stage from the
-restitch database and routed the whole design again after balancing, also put all eight
-branches on M6 and M7. So one of the stage's two incremental routes, after
-``repair_design`` and after the hold repair, moves them; which one, and why, was not
-traced. A closing whole route is no fix as it stands: the stage's repairs were made on
-the earlier route, and after it the probe read clk setup -106.0 ps on 288 endpoints and
-many slew misses at SS.
+Clock tree. The latest sink reads 375.0 ps, behind branch 7, leaf 98 and a delay buffer
+(``clk_delay_354``, 40.6 ps) that balancing put in on the estimate; from branch 7's output
+to leaf 98's output the path reads 85.1 ps, wire and leaf buffer together. A probe
+session that read the ECO database with its SPEF took the arrival at every leaf input
+less that of its branch output: the routed wire from branch 4 to its 15 leaves reads 12.0
+to 50.7 ps and from branch 7 3.1 to 36.4 ps, against 3.9 to 18.3 ps on the other six
+branches. In the global route stage's guides of this run, branches 4 and 7 run mostly on
+M4 and M5 (branch 4: M4 99.8 um, M5 120.3, M6 20.5, M7 63.3; branch 7: M4 55.9, M5 151.6,
+M6 29.6, M7 34.2), where the other six run on M6 and M7 under the wide clock rule. A probe
+session that read the stage's database and routed the whole design again put both on M6
+and M7 (branch 4: M6 122.5 um, M7 186.4; branch 7: M6 101.5, M7 174.4). A second probe,
+which ran the stage from the restitch database and routed the whole design again after
+balancing, also put all eight branches on M6 and M7. So one of the stage's two
+incremental routes, after ``repair_design`` and after the hold repair, moves them; which
+one, and why, was not traced. A closing whole route is no fix as it stands: the stage's
+repairs were made on the earlier route, and after it the probe read clk setup -106.0 ps
+on 288 endpoints and many slew misses at SS. The next section gives a probe that kept the
+upper tree on M6 and M7, which did not lower the insertion delay.
+
+Probe: the upper tree kept on M6 and M7
+---------------------------------------
+
+A copy of ``flow/global_route.tcl`` was run on this run's restitch database in a probe
+session (3 threads, from 02:09), with two changes after balancing: a whole route of the
+design on the balanced tree, and then a lock on the upper tree for the rest of the stage
+(trunk, root, spoke, branch and leaf buffers placed FIRM and ``dont_touch``, and
+``dont_touch`` on the 19 nets between them), taken off again at the end of the stage. The
+stage's other steps were unchanged. Its database was then routed, in a copy of this run's
+build folder, by ``flow/detail_route.tcl`` and ``flow/final.tcl`` on 12 threads (03:28 to
+04:05), and the own clock check read the final database with its SPEF. The same check was
+run on this run's final database for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run, final stage
+     - Probe, final stage
+   * - upper tree guides on M6 and M7 at the end of the global route stage
+     - branches 4 and 7 mostly on M4 and M5
+     - all eight branches on M6 and M7 (3,340 um; 442 um on other layers, the pin
+       stubs)
+   * - global route stage report, clk setup at SS and hold at FF
+     - -34.1 ps on 1 endpoint; -22.0 ps on 11
+     - +10.9 ps; -18.5 ps on 9
+   * - wire from branch 4 and branch 7 to their leaves
+     - 12.0 to 51.1 ps; 3.0 to 35.6 ps
+     - 10.2 to 25.5 ps; 4.4 to 27.1 ps
+   * - spoke output to branch input, slowest
+     - 14.8 ps (spoke 6)
+     - 33.4 ps (spoke 6, 102.9 ps of slew at the branch input)
+   * - branch outputs
+     - 182.2 to 203.5 ps
+     - 196.9 to 231.2 ps
+   * - insertion delay and skew (own check)
+     - 374.6 ps and 129.7 ps
+     - 389.8 ps and 134.4 ps
+   * - clock-pin slew at TT, before the ECO
+     - 74.9 ps on 9 pins
+     - 58.2 ps, no pin over
+   * - detailed route
+     - no violation, 23 min 59 s
+     - no violation, 28 min 40 s; 815,325 um
+
+Keeping the upper tree on M6 and M7 halves the leaf wire of branches 4 and 7, but the
+second whole route came after balancing and laid slower spoke nets, and nothing balanced
+the tree again on it, so the branches arrive 10 to 33 ps later and the insertion delay
+and skew grow. The lock is not taken into the flow. A fix needs the tree balanced on the
+route that the upper nets keep to the end of the stage. The probe's ECO was started and
+stopped, since its tree was worse than the release's.
 
 Verdict with the pending list of the release commit
 ---------------------------------------------------
 
-The pending list of the release commit holds two rows: the clock-pin slew
+The pending list of the release commit holds two rows (their reasons were reworded after
+these two runs, with the same keys): the clock-pin slew
 (``huasco_tile:clocks:slew/*``) and the own clock tree check (``clock_tree``). With it in
 the clone, the sign-off command on the same database
 (``signoff run signoff/huasco_tile.toml --out build/signoff/huasco_tile_verdict -j 6``,

@@ -10,67 +10,71 @@ macros, as one flat level.
 
 ![Routed tile](runs/routed.png)
 
-The picture shows the cells of the routed tile of the last whole run (runs/spokes_whole.rst):
+The picture shows the cells of the routed tile of release 1.0 (runs/release_1_0.rst):
 the shared-memory banks face each other in the middle of the south edge with their
 attribute SRAMs above them, the receive-buffer SRAMs stand on the north edge, and each
 core's instruction SRAM and register file stand at its outer edge. runs/clock_tree.png
 shows the routed upper clock tree of the same run: the trunk from the clock pin at the
 northeast corner to the root, and the eight spokes and their branches.
 
-## Status
+## Release 1.0: not signed off
 
-The tile's last whole run (runs/spokes_whole.rst) built it from an empty `build/` and
-ran `make signoff` twice in the same checkout: at ea87b29, and then with the ECO of
-17e9558, which sizes up the drivers of slow clock pins and of the last slew misses. In
-the second, every sign-off check passes; the sign-off command on that database with the
-pending list of this commit ends SIGNOFF PASS (29 checks passed). The project's own check of the routed
-clock tree still fails on insertion delay and skew, so the tile misses two of the
-specification's targets:
+Release 1.0 is the commit whose message begins "Release 1.0:", the second of two
+commits that follow 0e50ad7 with this run's results. Its figures come from one `make
+signoff SIGNOFF_RECORD=--record` in a fresh clone of 0e50ad7 with an empty `build/`
+(00:33 to 02:56 UTC; runs/release_1_0.rst). The commits after 0e50ad7 change only
+documents, run records, runs/signoff.csv, the pictures and the pending list, so no flow
+stage's input differs from that run's. The hand-off views are the ones that run built.
 
-| Open miss | Best figure | Cause, and attempts recorded |
-|---|---|---|
-| Clock insertion and skew (own check) | routed and extracted: 369.7 ps and 129.2 ps (limits 350 and 80 ps); after the tree, on the stage's estimate: 308.0 and 76.3 ps, within them | The full route lengthens the branch and leaf nets unevenly (branch 4 to leaf 52 reads 108 ps of wire), and the latest sink sits behind a delay buffer that balancing put in on the estimate. Four trees are recorded (runs/cts_first.rst, runs/cts_next.rst, runs/cts_routed.rst, runs/spokes.rst with runs/spokes_whole.rst); balancing on routed parasitics has not been tried. |
+**The tile is not signed off.** The sign-off command of that run ended `SIGNOFF FAIL
+huasco_tile (not signed off): 27 passed; failed: clocks`, and the project's own check of
+the routed clock tree failed. With the two misses on the pending list, the sign-off
+command on the same database ends `SIGNOFF OPEN huasco_tile (not signed off): 28 passed;
+open: clocks`, and `signoff run signoff/huasco_tile.toml --release` on it ends `SIGNOFF
+FAIL huasco_tile (not signed off): 28 passed; failed: clocks`, because the release bars
+allow no open item.
 
-Closed at their cause since release 1.0, in that run: setup (+10.3 ps at SS, was
--4.0 ps) and hold (+6.4 ps at FF, was -38.9 ps on 185 endpoints) after an ECO on the
-routed tile that now routes clean, static IR drop (1.45% on VDD and 1.16% on VSS, was
-4.22% and 3.88%) with the SRAMs' power as the specification gives it, the M6.W.3
-markers (none, with a clock rule of three times the minimum width), the clock-pin slew
-at TT (59.9 ps, was 88.6 ps on 5 pins) and the slew at SS (319.1 ps, was 377.7 ps on 40
-pins) by driver sizing in the ECO, the hand-off models' port timing, and the figure
-record. The clock-pin slew and the slew pass by 0.1 ps and 0.9 ps. No release was made
-from this run; release 1.0 stays as it was (runs/release.rst).
+| Open miss | Release run | Best figure | Cause |
+|---|---|---|---|
+| Clock-pin slew at TT (sign-off `clocks`), limit 60 ps | 61.1 ps on 4 of 19,553 pins | 59.9 ps, 0 pins over (runs/spokes_whole.rst, ECO of 17e9558) | The four pins are loads of one clock-gate clone (ICGx5, 24 flip-flops, 79.0 ps at SS). The ECO steps the driver of every clock pin over 72 ps at SS one drive up, and this gate already had the strongest whole-drive ICG that the ECO may take. |
+| Core clock insertion and skew at SS (own check, routed and extracted), limits 350 and 80 ps | 375.0 ps and 130.0 ps | 369.7 ps and 129.2 ps routed (runs/spokes_whole.rst); 308.0 and 76.3 ps after the tree, on the stage's estimate, in both runs | The routed wire from branch 4 to its leaves reads 12 to 51 ps and from branch 7 3 to 36 ps, against 4 to 18 ps on the other six branches, and the latest sink sits behind a delay buffer that balancing put in on the estimate. An incremental route of the global route stage moves branches 4 and 7 from M6/M7 under the wide clock rule to M4/M5 at minimum width. A probe that kept them on M6/M7 cut their leaf wire to at most 26 and 27 ps but made the spoke wires slower, and read 389.8 ps and 134.4 ps (runs/release_1_0.rst), so that move is not the whole cause. |
+
+Everything else that the specification and the sign-off command set is met in the
+release run: setup, hold, slew, capacitance, the port registers' skew, static drop,
+DRC, LVS, equivalence, the bench on the RTL and on both netlists, coverage, mutants,
+zero SLVT, the scan chains and the hand-off views. Setup (+7.6 ps) and hold at FF
+(+1.5 ps) pass with little to spare.
 
 ## Targets
 
-Figures are from `make signoff` with the ECO of 17e9558 (runs/spokes_whole.rst, section
-"Second ECO and sign-off"), unless the row says otherwise.
+Figures are from the release run (runs/release_1_0.rst), `make signoff
+SIGNOFF_RECORD=--record` in a clean clone of 0e50ad7, unless the row says otherwise.
 
-| Target (the specification's) | Limit | Measured | Run |
+| Target (the specification's) | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | +10.3 ps | sign-off `slack` |
-| Hold, routed and extracted | slack not negative | +6.4 ps at FF, +16.6 ps at TT, +21.0 ps at SS | sign-off `slack` |
-| Array clocks at SS | 2.5 ns | setup +940.8 ps (`adc0_clk`), +768.2 ps (`adc1_clk`) | ECO stage, flow's extraction |
-| Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | sign-off `bench` |
-| Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every bench item passes; 100% of lines and of branches; 100% of mutants and of control mutants | sign-off `bench`, `coverage`, `mutants` |
-| Bench on the netlists | every run passes | pass on the synthesized and on the final netlist | sign-off `gatesim` |
-| Core clock insertion delay at SS | 350 ps | 308.0 ps after the tree (estimate); 369.7 ps routed and extracted, missed | `make check-clock-tree`, `make check-clock-tree-routed` |
-| Core clock skew at SS (latest late less earliest early) | 80 ps | 76.3 ps after the tree (estimate); 129.2 ps routed and extracted, missed | same checks |
-| Clock-pin slew at TT | 60 ps | 59.9 ps, 0 of 19,553 pins over | sign-off `clocks` |
-| Port registers against the mean `clk` arrival | sign-off's bound (62.5 ps) | 38.2 ps at SS | sign-off `clocks` |
-| Slew, capacitance, fanout | the Liberty's and the SDC's | slew 319.1 ps worst at SS against 320 ps, no pin over; capacitance and fanout pass | sign-off `electrical` |
-| Static IR drop per rail | 3% | 1.45% on VDD (9.11 mV), 1.16% on VSS (7.33 mV) | sign-off `ir` |
-| Power at SS on the workload | (reported) | 27.51 mW: clock tree 4.10, registers 6.45, logic 5.61, SRAMs 11.36, of which leakage 0.94 | sign-off `power` |
-| SLVT instances | 0 | 0 at synthesis, placement, clock tree, final stage and ECO | `make check-vt` |
-| Starting utilization | 54% | 53.63% after rounding to whole rows | `make check-utilization` |
-| Standard cells | bar 150,000 (planned size corrected to the count at freeze) | 95,639 at synthesis | sign-off `size` |
-| Die outline | 36,190 to 36,200 um2 | 36,195 um2 (231.93 x 156.06 um) | sign-off `placement`, `goals` |
-| Routing | no violation | 0 after the ECO's detailed route; 815,262 um of wire, 1,234,727 vias | ECO stage, sign-off `routing` |
-| DRC | no class beyond a stock block's | no violation | sign-off `drc` |
-| LVS, equivalence, RTL match, crossings, structure | pass | pass | sign-off |
-| Scan chains | 16 | 16 chains restitched by clock leaf (14 on `clk`, one on each array clock); shift simulation of the restitched netlist passes on every chain | `make check-scan-shift` |
-| No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | `make check-four-state` |
-| Hand-off views | LEF, Liberty and SDC usable alone; model ports within 10 ps of the netlist | pass: LEF, stand-alone SDC, and 0 of 1,387 port checks outside 10 ps at SS and at FF | `make views-check` |
+| Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | +7.6 ps | sign-off `slack`, release run, 0e50ad7 |
+| Hold, routed and extracted | slack not negative | +1.5 ps at FF, +16.6 ps at TT, +23.1 ps at SS | sign-off `slack`, release run, 0e50ad7 |
+| Array clocks at SS | 2.5 ns | setup +940.9 ps (`adc0_clk`), +771.9 ps (`adc1_clk`) | ECO stage, flow's extraction, release run, 0e50ad7 |
+| Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | sign-off `bench`, release run, 0e50ad7 |
+| Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every bench item passes; 100% of lines and of branches; 100% of mutants and of control mutants | sign-off `bench`, `coverage`, `mutants`, release run, 0e50ad7 |
+| Bench on the netlists | every run passes | pass on the synthesized and on the final netlist, from four memory fills | sign-off `gatesim`, release run, 0e50ad7 |
+| Core clock insertion delay at SS | 350 ps | 308.0 ps after the tree (estimate); **375.0 ps routed and extracted, missed** | `make check-clock-tree`, `make check-clock-tree-routed`, release run, 0e50ad7 |
+| Core clock skew at SS (latest late less earliest early) | 80 ps | 76.3 ps after the tree (estimate); **130.0 ps routed and extracted, missed** | same checks |
+| Clock-pin slew at TT | 60 ps | **61.1 ps, 4 of 19,553 pins over, missed** | sign-off `clocks`, release run, 0e50ad7 |
+| Port registers against the mean `clk` arrival | sign-off's bound (62.5 ps) | 51.5 ps at SS | sign-off `clocks`, release run, 0e50ad7 |
+| Slew, capacitance, fanout | the Liberty's and the SDC's | slew 316.7 ps worst at SS against 320 ps, no pin over; capacitance 17.89 fF worst against 23.04 fF; fanout not limited | sign-off `electrical`, release run, 0e50ad7 |
+| Static IR drop per rail | 3% | 1.53% on VDD (9.63 mV), 1.14% on VSS (7.20 mV) | sign-off `ir`, release run, 0e50ad7 |
+| Power at SS on the workload | (reported) | 27.52 mW: clock tree 4.10, registers 6.44, logic 5.62, SRAMs 11.36, of which leakage 0.94 | sign-off `power`, release run, 0e50ad7 |
+| SLVT instances | 0 | 0 at synthesis, placement, clock tree, final stage and ECO | `make check-vt`, release run, 0e50ad7 |
+| Starting utilization | 54% | 53.63% after rounding to whole rows | `make check-utilization`, release run, 0e50ad7 |
+| Standard cells | bar 150,000 (planned size corrected to the count at freeze) | 95,639 at synthesis | sign-off `size`, release run, 0e50ad7 |
+| Die outline | 36,190 to 36,200 um2 | 36,195 um2 (231.93 x 156.06 um) | sign-off `placement`, `goals`, release run, 0e50ad7 |
+| Routing | no violation | 0 after the ECO's detailed route; 816,277 um of wire, 1,235,485 vias | ECO stage and sign-off `routing`, release run, 0e50ad7 |
+| DRC | no class beyond a stock block's | no violation | sign-off `drc`, release run, 0e50ad7 |
+| LVS, equivalence, RTL match, crossings, structure | pass | pass | sign-off, release run, 0e50ad7 |
+| Scan chains | 16 | 16 chains restitched by clock leaf (14 on `clk`, one on each array clock); shift simulation of the restitched netlist passes on every chain | `make check-scan-shift`, release run, 0e50ad7 |
+| No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | `make check-four-state`, release run, 0e50ad7 |
+| Hand-off views | LEF, Liberty and SDC usable alone; model ports within 10 ps of the netlist | pass: LEF, stand-alone SDC, and 0 of 1,387 port checks outside 10 ps at SS and at FF | `make views-check`, release run, 0e50ad7 |
 
 ## Sign-off
 
@@ -81,36 +85,27 @@ the four-state reset simulation, the hand-off views and the targets that `signof
 not measure (starting utilization, zero SLVT at every stage, insertion delay and skew).
 No item is a fault of the command itself, so there is no `tool:` row.
 
-In the run of runs/spokes_whole.rst, `make signoff SIGNOFF_RECORD=--record` at ea87b29
-ended SIGNOFF FAIL with 23 checks passed (ir, drc, slack and record failed only because
-their pending rows no longer held anything; clocks and electrical open), and SIGNOFF
-OPEN with 27 passed once those rows were taken out. `make signoff
-SIGNOFF_RECORD=--record` with the ECO of 17e9558 then ended SIGNOFF FAIL with 26 passed
-and clocks and electrical failed only because their pending rows no longer held
-anything. With those rows taken out too, the sign-off command on the same database
-(`signoff run signoff/huasco_tile.toml --out build/signoff/huasco_tile_verdict -j 8`)
-ended `SIGNOFF PASS huasco_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (22:19 to 22:40). In both `make signoff` runs the own checks passed except the
-routed clock tree check, which `make signoff` reports as a failure. The database was
-built in one checkout whose stages ran at successive commits (each stage on the
-committed content of its inputs, the ECO last at 17e9558); no single `make signoff`
-from a clean checkout of this commit has been run. On the same database,
-`signoff run signoff/huasco_tile.toml --release --out build/signoff/huasco_tile_release`
-(22:45 to 23:11) also ended `SIGNOFF PASS huasco_tile: 29 passed`. No release was cut
-from it, because the own clock tree check fails and the run was not one clean `make
-signoff`.
+`make signoff` runs the sign-off command and the own checks and fails if either fails,
+so the release run's `make signoff` failed, on the sign-off command (`clocks`) and on
+`check-targets` (the routed clock tree). signoff/pending lists both misses. The runs
+before the release are in runs/table.csv; the whole run before it (runs/spokes_whole.rst),
+built in one checkout at successive commits, reached SIGNOFF PASS with 29 checks and
+only the own clock tree row pending, and missed the same insertion and skew targets.
 
-Release 1.0 (runs/release.rst, `make signoff` at c0f3fbe) ended SIGNOFF FAIL and then
-SIGNOFF OPEN with ir, drc, slack, clocks, electrical and record open; its figures are in
-that record.
+The first whole run from a clean checkout (runs/release.rst, `make signoff` at c0f3fbe)
+was at first called release 1.0. It ended SIGNOFF FAIL and then SIGNOFF OPEN with ir,
+drc, slack, clocks, electrical and record open, and its RTL lacks the change below.
+Release 1.0 is the commit described above, which supersedes it.
 
-## Since release 1.0
+## Since the first whole run
 
 - The bench gained the reset cases that the design review listed as gaps: an array reset
   on an idle core, a status request and an ADC beat in the first cycle after each array
   reset, and a start as the first flit after `rst_n` while the banks clear their
-  attributes (doc/design_review.rst, Reset cases). One of them failed on the RTL of 1.0,
-  which left a stopped core's error code at 0 after an array reset, and the RTL was
-  changed. The run of runs/spokes_whole.rst has that RTL.
+  attributes (doc/design_review.rst, Reset cases). One of them failed on the RTL of the
+  first whole run, which left a stopped core's error code at 0 after an array reset, and
+  the RTL was changed. Release 1.0 has that RTL, and the release run's `gatesim` passes
+  every case on the final netlist.
 - The clock tree has eight spoke buffers beside the root and a rule of three times the
   minimum width on its upper nets; the global route stage balances it again on the route
   of the whole design (runs/spokes.rst).
@@ -121,19 +116,17 @@ that record.
 - Sign-off takes the SRAMs' power from the specification, through run-time copies of the
   kit's SRAM Liberty.
 - 17e9558 sizes up, in the ECO, the drivers of clock pins over 72 ps at SS and of pins
-  that `repair_design` leaves over their slew limit; this closed the clock-pin slew and
-  the slew.
+  that `repair_design` leaves over their slew limit.
 
 ## RTL freeze
 
 The RTL was frozen at 38f770b. One change followed, with its reason in its commit:
 95a3668 holds `net_tx_valid`, `net_rx_credit` and both DAC valids inactive while
-`scan_en` is high, because the final-netlist bench failed. After release 1.0 a second
-change sets error code 3 when an array reset meets a core that is already stopped,
-because a new bench case of `reset_array` failed against the specification's Resets
-section. The outline of
-the freeze, 231.93 x 156.06 um, is a goal of the design, and release 1.0 has it
-(36,195 um2).
+`scan_en` is high, because the final-netlist bench failed. After the first whole run a
+second change sets error code 3 when an array reset meets a core that is already
+stopped, because a new bench case of `reset_array` failed against the specification's
+Resets section. The outline of the freeze, 231.93 x 156.06 um, is a goal of the design,
+and release 1.0 has it (36,195 um2).
 
 ## Using the repository
 
