@@ -49,14 +49,17 @@ foreach net [$block getNets] {
 
 # Size a driver up to the next drive of its kind and flavour that the cell lists allow.
 # The names of the kit's cells give kind, drive and flavour; fractional drives are barred.
+# A whole drive with the suffix DC counts as the next drive too: the kit's strongest clock
+# gate is ICGx8DC (ICGx5 is its strongest plain one), and an ICGx5 with 24 flip-flops read
+# 61.1 ps at TT in release 1.0 (runs/release_1_0.rst).
 proc eco_size_up {name reason} {
   set master [get_property [get_cells $name] ref_name]
-  if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_([RL])$} $master -> kind drive fast flavour]} {
+  if {![regexp {^(.*)x(\d+)(f?|DC)_ASAP7_75t_([RL])$} $master -> kind drive fast flavour]} {
     puts "eco: $name ($master) has no drive to step, $reason"
     return 0
   }
   for {set d [expr {$drive + 1}]} {$d <= 24} {incr d} {
-    foreach f {"" f} {
+    foreach f {"" f DC} {
       set candidate ${kind}x${d}${f}_ASAP7_75t_$flavour
       if {[llength [get_lib_cells -quiet */$candidate]]} {
         replace_cell $name $candidate

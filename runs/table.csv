@@ -16,3 +16,4 @@ spokes,RTL after release 1.0 (spoke tree; clean clone at d0d293c to 9a7b2b5),glo
 spokes_whole,RTL after release 1.0 (spoke tree; one checkout from an empty build; flow of ed98cd1 to ea87b29),ECO (routed; whole sign-off run),+12.9 (SS extracted),0.0,767.6,+7.2 (FF extracted),0 (global route),0 (ECO detailed route),21329 (design area at global route),spokes_whole.rst
 spokes_whole_sized,same database to the final stage; ECO of 17e9558 (driver sizing for clock-pin slew and slew),ECO (routed; whole sign-off run),+10.3 (SS extracted),0.0,768.2,+6.4 (FF extracted),0 (global route),0 (ECO detailed route),21329 (design area at global route),spokes_whole.rst
 release_1_0,release 1.0 (clean clone at 0e50ad7; one make signoff from an empty build),ECO (routed; whole sign-off run),+7.6 (SS extracted),0.0,771.9,+1.5 (FF extracted),0 (global route),0 (ECO detailed route),21332 (design area at global route),release_1_0.rst
+eco_dc_gates,release run final database; ECO with the DC clock gates allowed (after release 1.0),ECO (routed; probe of one stage with sign-off clocks slack electrical drc lvs routing),+8.2 (SS extracted),0.0,771.4,+2.0 (FF extracted),not run (release run's global route),0 (ECO detailed route),not read,eco_dc_gates.rst

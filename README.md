@@ -97,6 +97,17 @@ was at first called release 1.0. It ended SIGNOFF FAIL and then SIGNOFF OPEN wit
 drc, slack, clocks, electrical and record open, and its RTL lacks the change below.
 Release 1.0 is the commit described above, which supersedes it.
 
+## Since release 1.0
+
+The flow at this commit differs from release 1.0 in the ECO stage only. The ECO may now
+step a clock gate to the kit's `ICGx8DC` where no stronger plain drive is left. In one
+run of the ECO stage on the release run's final database (runs/eco_dc_gates.rst), the
+clock-pin slew at TT read 57.7 ps with no pin over 60 ps, and setup (+8.2 ps), hold
+(+2.0 ps at FF), slew, DRC, LVS and routing passed in the sign-off command. Insertion
+delay and skew did not change (374.9 ps and 129.6 ps). That was a probe of one stage;
+no whole `make signoff` has been run at this commit, so the figures above stay those of
+release 1.0 and the pending list keeps both rows.
+
 ## Since the first whole run
 
 - The bench gained the reset cases that the design review listed as gaps: an array reset
