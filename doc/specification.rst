@@ -1016,6 +1016,37 @@ at both ends takes about 22 ps of the 80 ps. About 58 ps is left for imbalance b
 leaf clusters and macro clock pins. Both figures are to be measured by the clock tree
 stage at SS.
 
+Skew figures
+~~~~~~~~~~~~
+
+Two skew figures are reported for the core clock, and they count different things. The
+limits above apply to the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sinks
+     - Arrival taken at each sink
+     - Insertion delay
+     - Skew
+   * - Project's clock tree check (``make check-clock-tree-routed``)
+     - every flip-flop and every SRAM clock pin on ``clk``
+     - late arrival with the 5% late derate, early arrival with the 5% early derate, at SS
+     - latest late arrival
+     - latest late arrival less earliest early arrival, with no credit for the common path
+   * - Sign-off command, ``clock_latency_ns`` and ``clock_skew_ns``
+     - every flip-flop clock pin on ``clk``, SRAM pins left out
+     - midpoint of the early and the late arrival, at SS
+     - mean of the midpoints
+     - latest midpoint less earliest midpoint
+
+The derates add about 10% of the insertion delay (about 30 ps) to the project's skew and
+cancel in the midpoints, so the sign-off command's skew reads about 30 to 45 ps less
+on the same database. In the release 1.0 run it read 84.2 ps where the project's check
+read 130.0 ps, and its latency (the mean) read 294.2 ps where the project's insertion
+delay (the latest) read 375.0 ps.
+
 IR drop
 ~~~~~~~
 

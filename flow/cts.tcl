@@ -394,14 +394,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair the enable nets, which now reach every clone of their gate
-repair_design
+serial repair_design
 report_worst_slack -max -digits 1
 
 # Repair setup at SS and hold at FF. The hold margin covers the gap between the
 # placement estimate and extracted wire.
-repair_timing -setup -verbose
+serial repair_timing -setup -verbose
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -verbose
+serial repair_timing -hold -hold_margin 10 -verbose
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 # Legalize the repair and connect the supplies

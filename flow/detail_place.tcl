@@ -13,7 +13,7 @@ detailed_placement
 
 # Repair the slews that legalizing left, legalize the new buffers, and connect them
 estimate_parasitics -placement
-repair_design
+serial repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

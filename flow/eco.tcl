@@ -2,6 +2,7 @@
 
 source flow/common_tree.tcl
 source flow/clock_routing.tcl
+source flow/clock_eco.tcl
 set stage_dir [file dirname $::env(FLOW_OUTPUT)]
 set block [ord::get_db_block]
 
@@ -110,7 +111,12 @@ puts "eco: [llength $slow_clock_pins] clock pins over 72 ps at SS, $sized driver
 remove_fillers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -start_incremental
-repair_design
+
+# Balance the core clock on extracted wire ahead of the repairs, which then see the
+# balanced arrivals. The targets leave 6 ps of the specification's 350 ps and 80 ps for
+# the new route of the ECO and the load of its hold buffers.
+eco_balance_clock $clock_eco_insertion $clock_eco_skew 72.0
+serial repair_design
 # repair_design left two load pins of one long net over the limit on the spoke tree, with
 # a driver whose own slew passed; a probe that sized that driver up cleared both pins
 # (runs/spokes_whole.rst). Every driver of a pin still over its limit is sized up.
@@ -126,7 +132,7 @@ dict for {name pin} [eco_drivers [lsort -unique $slew_pins]] {
   incr sized [eco_size_up $name "for the slew at $pin"]
 }
 puts "eco: [llength $slew_pins] pins over their slew limit after repair_design, $sized drivers sized up"
-repair_timing -setup -verbose
+serial repair_timing -setup -verbose
 set cells_before_hold [llength [$block getInsts]]
 # The hold repair is bounded by its buffer count. At the global route stage of the spoke
 # tree it stopped gaining on one scan input and went on adding a buffer an iteration
@@ -135,7 +141,7 @@ set cells_before_hold [llength [$block getInsts]]
 # the error RSZ-0060, which alone is caught; a second call at zero margin follows when any
 # endpoint still misses.
 proc eco_hold_repair {margin percent} {
-  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose} message]} {
+  if {[catch {serial repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
@@ -262,3 +268,7 @@ write_spef $stage_dir/huasco_tile.spef
 read_spef -corner slow $stage_dir/huasco_tile.spef
 read_spef -corner fast $stage_dir/huasco_tile.spef
 report_corner_timing $stage_dir/timing.rpt
+lassign [eco_clock_report "extracted, after the ECO" [eco_clock_cells]] insertion skew
+puts [format "clock: after the ECO %s the targets of %.0f ps and %.0f ps" \
+        [expr {$insertion <= $clock_eco_insertion && $skew <= $clock_eco_skew ? "meets" : "misses"}] \
+        $clock_eco_insertion $clock_eco_skew]

@@ -17,6 +17,20 @@ report_levels "whole route, before balancing"
 balance_clock_tree
 report_levels "whole route, after balancing"
 
+# Hold the upper tree and its leaves where they were balanced. When legalization around
+# the repairs moved a leaf, the incremental route took the branch net above it off M6/M7
+# and the wide rule onto M4/M5 at minimum width (branches 4 and 7 in release 1.0, 12 to
+# 51 ps of routed leaf wire against 4 to 18 ps elsewhere, runs/repeat.rst). Held cells
+# keep their pins, so their nets keep the whole route's layers.
+set held_tree {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clk_(trunk|spoke|branch|leaf)_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_tree $inst
+  }
+}
+puts "global_route: [llength $held_tree] upper tree cells held in place"
+
 # Repair slew and capacitance, then setup at SS and hold at FF on routed wire. The
 # margins cover the longer extracted wire, which left 40 pins over the SS slew limit.
 # The cells that balancing resized stay on the estimator's list of changed nets, which
@@ -24,7 +38,7 @@ report_levels "whole route, after balancing"
 # (EST-0104), so the placement estimate comes first and the routed one replaces it.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_design -cap_margin 15 -slew_margin 20
+serial repair_design -cap_margin 15 -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt
@@ -32,7 +46,7 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_repa
 # Repair with 10 ps more setup and hold margin than elsewhere, because clock arrivals on
 # extracted wire differed from this estimate by 9 ps (one sigma) in the release run
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -verbose
+serial repair_timing -setup -setup_margin 10 -verbose
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
 # The hold repair is bounded by its buffer count: on the spoke tree it reached its least
 # total slack by iteration 280 (681 buffers) and then added a buffer an iteration without
@@ -40,7 +54,7 @@ set cells_before_hold [llength [[ord::get_db_block] getInsts]]
 # runs/spokes.rst). It is bounded at 1% of the cells (about 1,000 buffers) instead. The
 # resizer ends at that bound with the error RSZ-0060, so that error alone is caught here and
 # reported; any other error stops the stage. The ECO repairs what is left on extracted wire.
-if {[catch {repair_timing -hold -hold_margin [expr {$hold_margin + 10}] -max_buffer_percent 1 -verbose} message]} {
+if {[catch {serial repair_timing -hold -hold_margin [expr {$hold_margin + 10}] -max_buffer_percent 1 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
@@ -53,6 +67,9 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_repa
 
 # Check the legal placement and connect the new cells
 check_placement -verbose
+foreach inst $held_tree {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 estimate_parasitics -global_routing
 report_corner_timing $stage_dir/timing.rpt

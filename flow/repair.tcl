@@ -7,10 +7,10 @@ estimate_parasitics -placement
 # the repair build trees for the reset and scan-enable nets, which reach every flip-flop.
 buffer_ports
 set_max_fanout 24 [current_design]
-repair_design
+serial repair_design
 
 # Recover setup on the slow corner
-repair_timing -setup -verbose
+serial repair_timing -setup -verbose
 
 # Connect the supply pins of the new buffers
 global_connect

@@ -21,7 +21,7 @@ $(FLOW_DIR)/final/huasco_tile.gds: $(FLOW_DIR)/final/huasco_tile.odb flow/stream
 # Timing ECO on the routed database, and its stream-out
 eco: $(FLOW_DIR)/eco/huasco_tile.gds
 .PHONY: eco
-$(eval $(call flow_odb_stage,eco,final,$(FLOW_TREE_COMMON)))
+$(eval $(call flow_odb_stage,eco,final,$(FLOW_TREE_COMMON) flow/clock_eco.tcl))
 
 $(FLOW_DIR)/eco/huasco_tile.gds: $(FLOW_DIR)/eco/huasco_tile.odb flow/stream.tcl
 	@rm -f $@

@@ -114,3 +114,34 @@ $(VIEWS_CHECK_DIR)/port_timing_%.tsv: $(VIEWS_DIR)/huasco_tile.v $(VIEWS_DIR)/hu
 	  PORT_TIMING_VIEWS=$(VIEWS_DIR) PORT_TIMING_OUTPUT=$@.new \
 	  $(VIEWS_OPENROAD) -log $(@D)/port_timing_$*.log scripts/views/port_timing.tcl
 	@mv $@.new $@
+
+# Worst paths of the routed build at SS and FF, from the sign-off's parasitics
+PATHS_INPUT ?= $(FLOW_DIR)/eco/huasco_tile.odb
+PATHS_SPEF_DIR ?= build/signoff/huasco_tile/parasitics
+PATHS_THREADS ?= 2
+PATHS_OPENROAD := openroad -no_splash -no_init -exit -threads $(PATHS_THREADS)
+PATHS_REPORTS := $(VIEWS_DIR)/paths_SS.rpt $(VIEWS_DIR)/paths_FF.rpt
+
+.PHONY: paths
+
+# Time one corner in a session of its own, through a temporary name, and show only the
+# script's progress; the whole output is in the log
+define paths_session
+	( set -o pipefail; PATHS_INPUT=$(PATHS_INPUT) PATHS_SPEF=$(PATHS_SPEF_DIR)/$(1).spef PATHS_CORNER=$(1) \
+	  PATHS_OUTPUT=$(VIEWS_DIR)/paths_$(1).rpt.new $(PATHS_OPENROAD) -log $(VIEWS_DIR)/paths_$(1).log \
+	  scripts/views/paths.tcl | grep --line-buffered -E '^(paths:|Error|\[ERROR)' )
+endef
+
+# Run SS and FF side by side, and write the excerpt only when both passed
+paths:
+	@for file in $(PATHS_INPUT) $(PATHS_SPEF_DIR)/SS.spef $(PATHS_SPEF_DIR)/FF.spef; do \
+	  test -s $$file || { echo "paths: $$file is missing or empty"; exit 1; }; done
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(PATHS_REPORTS) $(addsuffix .new,$(PATHS_REPORTS)) $(VIEWS_DIR)/paths.rst
+	@echo "paths: timing SS and FF on $(PATHS_INPUT), logs in $(VIEWS_DIR)"
+	@$(call paths_session,SS) & slow=$$!; \
+	$(call paths_session,FF) & fast=$$!; \
+	failed=""; wait $$slow || failed="$$failed SS"; wait $$fast || failed="$$failed FF"; \
+	if [ -n "$$failed" ]; then echo "paths: FAIL at$$failed, see $(VIEWS_DIR)/paths_<corner>.log"; exit 1; fi
+	@for corner in SS FF; do mv $(VIEWS_DIR)/paths_$$corner.rpt.new $(VIEWS_DIR)/paths_$$corner.rpt; done
+	python3 scripts/views/path_excerpt.py $(PATHS_REPORTS) --output $(VIEWS_DIR)/paths.rst

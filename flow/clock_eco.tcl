@@ -1,0 +1,274 @@
+# Clock tree balancing on extracted wire
+
+# Late or early arrival of the rising clk edge at a pin at SS, in ps
+proc eco_clock_arrival {pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> scene clock mark]} continue
+      if {$scene ne "slow" || $clock ne "clk" || $mark ne "^"} continue
+      set time [expr {[$path arrival] * 1e12}]
+      set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Worst slew at SS over a list of pins, in ps
+proc eco_clock_slew {pins} {
+  set scene [get_scenes slow]
+  set worst 0.0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge $scene max 0 3]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Bring the arrivals up to date, which the path iterators below do not do themselves
+proc eco_clock_update {} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+}
+
+# The cell that drives the clock input of a tree cell
+proc eco_clock_parent {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Collect the clk sinks, flip-flop and SRAM clock pins, by the tree cell that drives
+# them: a clock gate, a group buffer or an SRAM's buffer
+proc eco_clock_cells {} {
+  set block [ord::get_db_block]
+  eco_clock_update
+  set pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match *clk [[$iterm getMTerm] getName]]} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set cells {}
+  foreach pin $pins {
+    set late [eco_clock_arrival $pin max]
+    if {$late eq ""} continue
+    set early [eco_clock_arrival $pin min]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {$driver eq ""} continue
+    if {[dict exists $cells $driver]} {
+      lassign [dict get $cells $driver] cell_late cell_early cell_pins
+      dict set cells $driver [list [expr {max($cell_late, $late)}] [expr {min($cell_early, $early)}] \
+                                [concat $cell_pins [list $pin]]]
+    } else {
+      dict set cells $driver [list $late $early [list $pin]]
+    }
+  }
+  return $cells
+}
+
+# Report insertion, skew and the late arrivals below each branch
+proc eco_clock_report {title cells} {
+  set lates {}
+  set earlies {}
+  set by_branch {}
+  dict for {name entry} $cells {
+    lassign $entry late early
+    lappend lates $late
+    lappend earlies $early
+    set branch $name
+    for {set depth 0} {$depth < 4 && ![string match clk_branch_* $branch] && $branch ne ""} {incr depth} {
+      set branch [eco_clock_parent $branch]
+    }
+    if {![string match clk_branch_* $branch]} {
+      set branch other
+    }
+    dict lappend by_branch $branch $late
+  }
+  set insertion [tcl::mathfunc::max {*}$lates]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$earlies]}]
+  puts [format "clock: %s, %d cells, insertion %.1f ps, skew %.1f ps, late arrivals %.1f to %.1f ps" \
+          $title [dict size $cells] $insertion $skew [tcl::mathfunc::min {*}$lates] $insertion]
+  foreach branch [lsort -dictionary [dict keys $by_branch]] {
+    set values [dict get $by_branch $branch]
+    puts [format "clock: %s, %-14s %4d cells, late %.1f to %.1f ps, mean %.1f ps" $title $branch \
+            [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  return [list $insertion $skew]
+}
+
+# Size ladders of the cells that drive clk sinks
+proc eco_clock_ladder {name} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  if {[string match ICG* $master]} {
+    set ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+      ICGx8DC_ASAP7_75t_L}
+  } elseif {[string match *_clock_buffer $name]} {
+    set ladder {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+      BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  } elseif {[string match clk_group_* $name]} {
+    set ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+      BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+  } else {
+    return {}
+  }
+  return [list $ladder [lsearch -exact $ladder $master]]
+}
+
+# Balance the cells that drive clk sinks on the parasitics read in this session. Late
+# cells are stepped up or lose the delay buffer ahead of them, early cells are stepped
+# down or get one. Steps are judged here and taken back where they miss; a removed or
+# added buffer leaves its net without parasitics, so those come last, on the figures
+# measured before them, and the route and extraction after the ECO give their effect.
+proc eco_balance_clock {insertion skew slew_limit} {
+  set block [ord::get_db_block]
+  set cells [eco_clock_cells]
+  lassign [eco_clock_report "extracted, before balancing" $cells] worst_insertion worst_skew
+
+  # Measure the delay buffers ahead of the cells
+  set delay_of {}
+  set delay_values {}
+  dict for {name entry} $cells {
+    set parent [eco_clock_parent $name]
+    if {![string match clk_delay_* $parent]} continue
+    set delay [expr {[get_property [get_pins $parent/Y] arrival_max_rise]
+                     - [get_property [get_pins $parent/A] arrival_max_rise]}]
+    dict set delay_of $name [list $parent $delay]
+    lappend delay_values $delay
+  }
+  set buffer_delay [expr {[llength $delay_values] ? [tcl::mathop::+ {*}$delay_values] / [llength $delay_values] : 20.0}]
+  puts [format "clock: %d delay buffers ahead of sink drivers, mean delay %.1f ps" [dict size $delay_of] $buffer_delay]
+
+  # Plan the late side: a cell more than 6 ps over the insertion target loses its delay
+  # buffer where the buffer does not take it below the early bound, else it steps up
+  set late_goal [expr {min($insertion, $worst_insertion)}]
+  set early_goal [expr {$late_goal - $skew}]
+  set removals {}
+  set steps {}
+  dict for {name entry} $cells {
+    lassign $entry late early
+    if {$late <= $late_goal} continue
+    if {[dict exists $delay_of $name]} {
+      lassign [dict get $delay_of $name] parent delay
+      if {$late - $late_goal > 6 && $early - $delay * 0.95 / 1.05 >= $early_goal - 5} {
+        dict set removals $name $parent
+        continue
+      }
+    }
+    dict set steps $name 1
+  }
+
+  # Plan the early side: a cell more than 15 ps under the early bound with no delay
+  # buffer gets one, else it steps down
+  set insertions {}
+  dict for {name entry} $cells {
+    lassign $entry late early
+    if {$early >= $early_goal || [dict exists $steps $name] || [dict exists $removals $name]} continue
+    if {$early_goal - $early > 15 && ![dict exists $delay_of $name] && $late + $buffer_delay <= $late_goal} {
+      dict set insertions $name 1
+    } else {
+      dict set steps $name -1
+    }
+  }
+
+  # Step the sizes, then take back a step that left its cell later than the insertion
+  # target, its sinks over the slew limit, or its arrival no better
+  set stepped {}
+  dict for {name direction} $steps {
+    lassign [eco_clock_ladder $name] ladder position
+    if {$position < 0} continue
+    set next [expr {$position + $direction}]
+    if {$next < 0 || $next >= [llength $ladder]} continue
+    set master [[[$block findInst $name] getMaster] getName]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $ladder $next]] 0]
+    dict set stepped $name [list $master $direction]
+  }
+  set taken_back 0
+  eco_clock_update
+  dict for {name step} $stepped {
+    lassign $step master direction
+    lassign [dict get $cells $name] late early pins
+    set new_late [tcl::mathfunc::max {*}[lmap pin $pins {eco_clock_arrival $pin max}]]
+    set new_early [tcl::mathfunc::min {*}[lmap pin $pins {eco_clock_arrival $pin min}]]
+    if {$direction > 0} {
+      set worse [expr {$new_late >= $late}]
+    } else {
+      set worse [expr {$new_early <= $early || $new_late > $late_goal || [eco_clock_slew $pins] > $slew_limit}]
+    }
+    if {$worse} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      incr taken_back
+    }
+  }
+  set up [llength [lmap {name step} $stepped {expr {[lindex $step 1] > 0 ? 1 : [continue]}}]]
+  puts [format "clock: %d cells stepped up and %d down, %d taken back" $up \
+          [expr {[dict size $stepped] - $up}] $taken_back]
+
+  # Remove the planned delay buffers
+  dict for {name parent} $removals {
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set buffer [$block findInst $parent]
+    set upper_net [[$buffer findITerm A] getNet]
+    set delay_net [[$buffer findITerm Y] getNet]
+    set delay_loads [llength [lmap iterm [$delay_net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$delay_loads != 1} {
+      puts "clock: $parent drives $delay_loads cells, kept"
+      continue
+    }
+    $input disconnect
+    $input connect $upper_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delay_net
+  }
+  puts "clock: [dict size $removals] delay buffers removed"
+
+  # Put a delay buffer ahead of each planned early cell
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set index 0
+  dict for {name flag} $insertions {
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set upper_net [$input getNet]
+    while {[$block findInst "clk_delay_[incr index]"] ne "NULL"} {}
+    set buffer [odb::dbInst_create $block $delay_master "clk_delay_$index"]
+    set delay_net [odb::dbNet_create $block "clk_delay_${index}_out"]
+    $delay_net setSigType CLOCK
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "clock: [dict size $insertions] delay buffers added"
+}
