@@ -116,22 +116,32 @@ global_route -start_incremental
 # balanced arrivals. The targets leave 6 ps of the specification's 350 ps and 80 ps for
 # the new route of the ECO and the load of its hold buffers.
 eco_balance_clock $clock_eco_insertion $clock_eco_skew 72.0
-serial repair_design
-# repair_design left two load pins of one long net over the limit on the spoke tree, with
-# a driver whose own slew passed; a probe that sized that driver up cleared both pins
-# (runs/spokes_whole.rst). Every driver of a pin still over its limit is sized up.
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 1
-set slew_report [sta::redirect_string_end]
-set slew_pins {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $slew_report] {
-  lappend slew_pins $pin
+serial repair_design -slew_margin 10
+
+# repair_design left load pins over their limit on long nets whose driver passed: two
+# pins of one net on the spoke tree, where one size up cleared both (runs/spokes_whole.rst),
+# and 16 pins in a rebuild of release 1.0, where two drivers were sized up once and 3 pins
+# read 359.2 ps at sign-off. The drivers of pins still over the limit are sized up until
+# no pin is over or no driver can step.
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $report] {
+    lappend pins $pin
+  }
+  lsort -unique $pins
 }
-set sized 0
-dict for {name pin} [eco_drivers [lsort -unique $slew_pins]] {
-  incr sized [eco_size_up $name "for the slew at $pin"]
+for {set round 1} {$round <= 4} {incr round} {
+  set slew_pins [eco_slew_pins]
+  set sized 0
+  dict for {name pin} [eco_drivers $slew_pins] {
+    incr sized [eco_size_up $name "for the slew at $pin"]
+  }
+  puts "eco: slew round $round, [llength $slew_pins] pins over their limit, $sized drivers sized up"
+  if {!$sized} break
 }
-puts "eco: [llength $slew_pins] pins over their slew limit after repair_design, $sized drivers sized up"
 serial repair_timing -setup -verbose
 set cells_before_hold [llength [$block getInsts]]
 # The hold repair is bounded by its buffer count. At the global route stage of the spoke
@@ -268,6 +278,8 @@ write_spef $stage_dir/huasco_tile.spef
 read_spef -corner slow $stage_dir/huasco_tile.spef
 read_spef -corner fast $stage_dir/huasco_tile.spef
 report_corner_timing $stage_dir/timing.rpt
+set slew_pins [eco_slew_pins]
+puts "eco: [llength $slew_pins] pins over their slew limit on extracted wire[expr {[llength $slew_pins] ? ": [join [lrange $slew_pins 0 9] { }]" : ""}]"
 lassign [eco_clock_report "extracted, after the ECO" [eco_clock_cells]] insertion skew
 puts [format "clock: after the ECO %s the targets of %.0f ps and %.0f ps" \
         [expr {$insertion <= $clock_eco_insertion && $skew <= $clock_eco_skew ? "meets" : "misses"}] \

@@ -17,6 +17,13 @@ core's instruction SRAM and register file stand at its outer edge. runs/clock_tr
 shows the routed upper clock tree of the same run: the trunk from the clock pin at the
 northeast corner to the root, and the eight spokes and their branches.
 
+## Releases
+
+| Release | Commit | Run that made its figures | Verdict |
+|---|---|---|---|
+| 1.0 | 91373a3, message "Release 1.0: README, specification, ..." | `make signoff` in a clean clone of 0e50ad7, 2026-12-23 00:33 to 02:56 UTC (runs/release_1_0.rst) | SIGNOFF FAIL (`clocks`), not signed off |
+| withdrawn | ac7050a, message "Release 1.0: the first make signoff ..." | `make signoff` at c0f3fbe (runs/release.rst) | SIGNOFF FAIL, then OPEN; superseded by 91373a3 and no release |
+
 ## Release 1.0: not signed off
 
 Release 1.0 is the commit whose message begins "Release 1.0:", the second of two
@@ -39,6 +46,24 @@ allow no open item.
 | Clock-pin slew at TT (sign-off `clocks`), limit 60 ps | 61.1 ps on 4 of 19,553 pins | 59.9 ps, 0 pins over (runs/spokes_whole.rst, ECO of 17e9558) | The four pins are loads of one clock-gate clone (ICGx5, 24 flip-flops, 79.0 ps at SS). The ECO steps the driver of every clock pin over 72 ps at SS one drive up, and this gate already had the strongest whole-drive ICG that the ECO may take. |
 | Core clock insertion and skew at SS (own check, routed and extracted), limits 350 and 80 ps | 375.0 ps and 130.0 ps | 369.7 ps and 129.2 ps routed (runs/spokes_whole.rst); 308.0 and 76.3 ps after the tree, on the stage's estimate, in both runs | The routed wire from branch 4 to its leaves reads 12 to 51 ps and from branch 7 3 to 36 ps, against 4 to 18 ps on the other six branches, and the latest sink sits behind a delay buffer that balancing put in on the estimate. An incremental route of the global route stage moves branches 4 and 7 from M6/M7 under the wide clock rule to M4/M5 at minimum width. A probe that kept them on M6/M7 cut their leaf wire to at most 26 and 27 ps but made the spoke wires slower, and read 389.8 ps and 134.4 ps (runs/release_1_0.rst), so that move is not the whole cause. |
 
+**A clean rebuild of the release 1.0 commit gave another result.** One `make signoff`
+in a clean clone of 91373a3 with an empty `build/` (05:54 to 08:32 UTC) matched the
+release run through the restitch stage and then differed from the global route stage's
+repairs on. It ended `SIGNOFF FAIL huasco_tile (not signed off): 27 passed; failed:
+clocks, electrical`, with other figures:
+
+| Figure | Release run | Rebuild of 91373a3 |
+|---|---|---|
+| Global route stage, clk setup at SS and hold at FF | -34.1 ps and -22.0 ps, 1,087 hold buffers | -4.7 ps and -10.1 ps, 1,086 hold buffers |
+| Sign-off verdict | FAIL on `clocks` (clock-pin slew) | FAIL on `clocks` (pending row with nothing under it) and `electrical` (slew 359.2 ps at SS on 3 pins) |
+| Setup at SS, hold at FF | +7.6 ps, +1.5 ps | +24.7 ps, +5.9 ps |
+| Clock-pin slew at TT | 61.1 ps | 59.6 ps |
+| Own routed clock check, insertion and skew | 375.0 ps and 130.0 ps | 358.9 ps and 117.9 ps |
+| IR drop, power | 1.53%, 27.52 mW | 1.53%, 27.50 mW |
+
+runs/repeat.rst traces the difference to `repair_design` at eight threads, which gave one
+of three results on the same database.
+
 Everything else that the specification and the sign-off command set is met in the
 release run: setup, hold, slew, capacitance, the port registers' skew, static drop,
 DRC, LVS, equivalence, the bench on the RTL and on both netlists, coverage, mutants,
@@ -54,6 +79,10 @@ SIGNOFF_RECORD=--record` in a clean clone of 0e50ad7, unless the row says otherw
 |---|---|---|---|
 | Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | +7.6 ps | sign-off `slack`, release run, 0e50ad7 |
 | Hold, routed and extracted | slack not negative | +1.5 ps at FF, +16.6 ps at TT, +23.1 ps at SS | sign-off `slack`, release run, 0e50ad7 |
+| Network input delay, from the mean `clk` arrival | 560 ps | worst setup slack +319.6 ps at SS (`u_net_rx/in_flit[13]`) | `make paths` on the release run's database and sign-off parasitics (runs/paths_release_1_0.rst), 0e50ad7 |
+| Network output delay | 560 ps | worst setup slack +149.5 ps at SS (`net_tx_flit[26]`) | same |
+| DAC port output delay | 440 ps | worst setup slack +461.3 ps at SS (`dac1_data[60]`) | same |
+| ADC input delay, from the mean arrival of each array clock | 1.0 ns | worst setup slack +1065.6 ps (`adc0_*`) and +1137.7 ps (`adc1_*`) at SS | same |
 | Array clocks at SS | 2.5 ns | setup +940.9 ps (`adc0_clk`), +771.9 ps (`adc1_clk`) | ECO stage, flow's extraction, release run, 0e50ad7 |
 | Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | sign-off `bench`, release run, 0e50ad7 |
 | Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every bench item passes; 100% of lines and of branches; 100% of mutants and of control mutants | sign-off `bench`, `coverage`, `mutants`, release run, 0e50ad7 |
