@@ -112,6 +112,44 @@ remove_fillers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -start_incremental
 
+# Split each tie net of more than 16 loads into groups of at most 16, each on a tie cell
+# of its own at the group. A TIELOx1 with 55 loads read 325.3 ps of slew at FF in the
+# sign-off of the first run with this ECO (320 ps allowed), and a tie cell has no larger
+# drive.
+set tie_group 16
+set tie_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  set output [$inst findITerm [expr {[string match TIEHI* [$master getName]] ? "H" : "L"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $y $x]
+    }
+  }
+  if {[llength $loads] <= $tie_group} continue
+  set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
+  set loads [lsort -integer -index 1 $loads]
+  for {set first $tie_group} {$first < [llength $loads]} {incr first $tie_group} {
+    set group [lrange $loads $first [expr {$first + $tie_group - 1}]]
+    set index [incr tie_cells]
+    set tie [odb::dbInst_create $block $master "eco_tie_$index"]
+    set tie_net [odb::dbNet_create $block "eco_tie_${index}_out"]
+    [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+    foreach load $group {
+      [lindex $load 0] connect $tie_net
+    }
+    lassign [[[lindex $group 0 0] getInst] getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+  }
+}
+puts "eco: $tie_cells tie cells added for tie nets of more than $tie_group loads"
+
 # Balance the core clock on extracted wire ahead of the repairs, which then see the
 # balanced arrivals. The targets leave 6 ps of the specification's 350 ps and 80 ps for
 # the new route of the ECO and the load of its hold buffers.
