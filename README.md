@@ -22,6 +22,7 @@ northeast corner to the root, and the eight spokes and their branches.
 | Release | Commit | Run that made its figures | Verdict |
 |---|---|---|---|
 | 1.0 | 91373a3, message "Release 1.0: README, specification, ..." | `make signoff` in a clean clone of 0e50ad7, 2026-12-23 00:33 to 02:56 UTC (runs/release_1_0.rst) | SIGNOFF FAIL (`clocks`), not signed off |
+| 1.1 (not cut) | none; the attempt ran at a7d4683 | `make signoff` in a clone of ba1ba57 fast-forwarded before the ECO (runs/routed_balance.rst) | SIGNOFF FAIL (`slack` -0.8 ps, `electrical` 9 pins at FF), so no release |
 | withdrawn | ac7050a, message "Release 1.0: the first make signoff ..." | `make signoff` at c0f3fbe (runs/release.rst) | SIGNOFF FAIL, then OPEN; superseded by 91373a3 and no release |
 
 ## Release 1.0: not signed off
@@ -128,14 +129,33 @@ Release 1.0 is the commit described above, which supersedes it.
 
 ## Since release 1.0
 
-The flow at this commit differs from release 1.0 in the ECO stage only. The ECO may now
-step a clock gate to the kit's `ICGx8DC` where no stronger plain drive is left. In one
-run of the ECO stage on the release run's final database (runs/eco_dc_gates.rst), the
-clock-pin slew at TT read 57.7 ps with no pin over 60 ps, and setup (+8.2 ps), hold
-(+2.0 ps at FF), slew, DRC, LVS and routing passed in the sign-off command. Insertion
-delay and skew did not change (374.9 ps and 129.6 ps). That was a probe of one stage;
-no whole `make signoff` has been run at this commit, so the figures above stay those of
-release 1.0 and the pending list keeps both rows.
+The flow at this commit differs from release 1.0 in four ways, and one whole run has
+been made with it (runs/routed_balance.rst). **It did not pass sign-off, so release 1.1
+was not cut, and release 1.0 remains the latest release, not signed off.**
+
+- Every resizer repair runs on one thread. At eight threads `repair_design` gave one of
+  three results on the same database, which is why a clean rebuild of release 1.0 gave
+  another verdict (runs/repeat.rst). Two builds of the new flow from empty folders gave
+  the same databases, DEF and timing through the final stage and the ECO.
+- The global route stage holds the upper clock tree in place after balancing, so that
+  branches 4 and 7 stay on M6/M7 under the wide rule.
+- The ECO balances the core clock on extracted wire before its repairs and logs the late
+  arrivals per branch before and after. It may step a clock gate to `ICGx8DC`, sizes
+  slew drivers until no pin is over, and splits tie nets of more than 16 loads.
+- `make paths` writes the five worst setup and hold paths and each port budget's worst
+  path (runs/paths_release_1_0.rst for release 1.0).
+
+In that run the clock-pin slew at TT read 57.3 ps (closed), the routed clock check read
+352.4 ps and 106.9 ps against 350 and 80 ps (375.0 and 130.0 in release 1.0), and the
+sign-off command ended `SIGNOFF FAIL huasco_tile (not signed off): 26 passed; failed:
+slack, electrical`: setup -0.8 ps at SS on one endpoint, and 9 clock-gate SE pins at
+330.8 ps at FF on tie nets that the tie split grouped by row. signoff/pending lists
+these misses.
+
+The sign-off command's `clock_skew_ns` (61.5 ps in that run) is the spread of the
+midpoints between early and late arrival over the flip-flops only, while the project's
+check takes the latest late arrival less the earliest early one over flip-flops and SRAM
+pins (specification, Skew figures).
 
 ## Since the first whole run
 
