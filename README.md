@@ -117,7 +117,7 @@ No item is a fault of the command itself, so there is no `tool:` row.
 
 `make signoff` runs the sign-off command and the own checks and fails if either fails,
 so the release run's `make signoff` failed, on the sign-off command (`clocks`) and on
-`check-targets` (the routed clock tree). signoff/pending lists both misses. The runs
+`check-targets` (the routed clock tree). signoff/pending lists every open miss. The runs
 before the release are in runs/table.csv; the whole run before it (runs/spokes_whole.rst),
 built in one checkout at successive commits, reached SIGNOFF PASS with 29 checks and
 only the own clock tree row pending, and missed the same insertion and skew targets.
