@@ -115,9 +115,28 @@ global_route -start_incremental
 # Split each tie net of more than 16 loads into groups of at most 16, each on a tie cell
 # of its own at the group. A TIELOx1 with 55 loads read 325.3 ps of slew at FF in the
 # sign-off of the first run with this ECO (320 ps allowed), and a tie cell has no larger
-# drive.
+# drive. The groups are made by place: the loads are halved across the longer side of
+# their bounding box until each half has at most 16, so that each group is compact. Groups
+# taken in rows instead left 9 clock-gate SE pins at 330.8 ps at FF in the second run
+# (runs/routed_balance.rst), on groups that ran along a row across the core.
 set tie_group 16
 set tie_cells 0
+proc eco_tie_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set other [expr {3 - $axis}]
+  # Sort on the name first, so that equal coordinates keep one order in every run
+  set sorted [lsort -integer -index $axis [lsort -integer -index $other [lsort -index 3 $loads]]]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  concat [eco_tie_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [eco_tie_groups [lrange $sorted $half end] $size]
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match TIE* [$master getName]]} continue
@@ -127,26 +146,61 @@ foreach inst [$block getInsts] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm $y $x]
+      # The place of the pin, which on an SRAM lies far from the macro's origin
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list $iterm $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
   if {[llength $loads] <= $tie_group} continue
-  set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
-  set loads [lsort -integer -index 1 $loads]
-  for {set first $tie_group} {$first < [llength $loads]} {incr first $tie_group} {
-    set group [lrange $loads $first [expr {$first + $tie_group - 1}]]
+  # The tie cell in place keeps the group nearest to it; each other group gets a new tie
+  # cell on the pin of its load nearest to the group's centre, which legalization then moves
+  # to a free site
+  lassign [$inst getLocation] tie_x tie_y
+  set groups {}
+  set kept 0
+  set kept_distance ""
+  foreach group [eco_tie_groups $loads $tie_group] {
+    set n [llength $group]
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double($n)}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double($n)}]
+    set distance [expr {abs($cx - $tie_x) + abs($cy - $tie_y)}]
+    if {$kept_distance eq "" || $distance < $kept_distance} {
+      set kept [llength $groups]
+      set kept_distance $distance
+    }
+    lappend groups [list $group $cx $cy]
+  }
+  set extents {}
+  set position -1
+  foreach entry $groups {
+    incr position
+    lassign $entry group cx cy
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    lappend extents [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$position == $kept} continue
     set index [incr tie_cells]
     set tie [odb::dbInst_create $block $master "eco_tie_$index"]
     set tie_net [odb::dbNet_create $block "eco_tie_${index}_out"]
     [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+    set nearest ""
     foreach load $group {
       [lindex $load 0] connect $tie_net
+      set distance [expr {abs([lindex $load 1] - $cx) + abs([lindex $load 2] - $cy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        lassign $load iterm x y
+      }
     }
-    lassign [[[lindex $group 0 0] getInst] getLocation] x y
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
   }
+  puts [format "eco: %s (%d loads) split into %d groups, widest %.1f um (half perimeter of its loads)" \
+          [$inst getName] [llength $loads] [llength $groups] [tcl::mathfunc::max {*}$extents]]
 }
 puts "eco: $tie_cells tie cells added for tie nets of more than $tie_group loads"
 
@@ -180,7 +234,9 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "eco: slew round $round, [llength $slew_pins] pins over their limit, $sized drivers sized up"
   if {!$sized} break
 }
-serial repair_timing -setup -verbose
+# Setup is repaired with a margin of 10 ps: the route and extraction after the ECO took
+# one endpoint that this session had repaired to -0.8 ps at sign-off (runs/routed_balance.rst).
+serial repair_timing -setup -setup_margin 10 -verbose
 set cells_before_hold [llength [$block getInsts]]
 # The hold repair is bounded by its buffer count. At the global route stage of the spoke
 # tree it stopped gaining on one scan input and went on adding a buffer an iteration
