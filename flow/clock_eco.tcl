@@ -272,3 +272,236 @@ proc eco_balance_clock {insertion skew slew_limit} {
   }
   puts "clock: [dict size $insertions] delay buffers added"
 }
+
+# The leaf above a cell that drives clk sinks, through a delay buffer if there is one
+proc eco_clock_leaf {name} {
+  set parent $name
+  for {set depth 0} {$depth < 3 && ![string match clk_leaf_* $parent] && $parent ne ""} {incr depth} {
+    set parent [eco_clock_parent $parent]
+  }
+  expr {[string match clk_leaf_* $parent] ? $parent : ""}
+}
+
+# Step up each leaf whose latest sink is over the late goal, and take the step back where
+# the latest sink below it is no earlier. On the extracted ECO database of
+# runs/routed_balance.rst, the leaf cells' own delays read 30.7 to 68.4 ps, and the
+# latest sink (352.4 ps) sat behind a BUFx5 leaf of 67.9 ps with 10 loads
+# (runs/leaf_steps.rst).
+proc eco_clock_leaves {cells late_goal} {
+  set block [ord::get_db_block]
+  set ladder {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set below {}
+  dict for {name entry} $cells {
+    set leaf [eco_clock_leaf $name]
+    if {$leaf eq ""} continue
+    dict lappend below $leaf [lindex $entry 2]
+  }
+  set stepped {}
+  dict for {leaf pin_lists} $below {
+    set pins [concat {*}$pin_lists]
+    set late [tcl::mathfunc::max {*}[lmap pin $pins {eco_clock_arrival $pin max}]]
+    if {$late <= $late_goal} continue
+    set master [[[$block findInst $leaf] getMaster] getName]
+    set position [lsearch -exact $ladder $master]
+    if {$position < 0 || $position + 1 >= [llength $ladder]} continue
+    replace_cell [get_cells $leaf] [lindex [get_lib_cells */[lindex $ladder [expr {$position + 1}]]] 0]
+    dict set stepped $leaf [list $master $late $pins]
+  }
+  eco_clock_update
+  set taken_back 0
+  dict for {leaf entry} $stepped {
+    lassign $entry master late pins
+    set new_late [tcl::mathfunc::max {*}[lmap pin $pins {eco_clock_arrival $pin max}]]
+    if {$new_late >= $late} {
+      replace_cell [get_cells $leaf] [lindex [get_lib_cells */$master] 0]
+      incr taken_back
+    }
+  }
+  if {$taken_back} {
+    eco_clock_update
+  }
+  puts [format "clock: %d leaves stepped up, %d taken back" [dict size $stepped] $taken_back]
+  set kept {}
+  dict for {leaf entry} $stepped {
+    if {[[[$block findInst $leaf] getMaster] getName] ne [lindex $entry 0]} {
+      lappend kept $leaf [lindex $entry 0]
+    }
+  }
+  return $kept
+}
+
+# Step the sizes of the cells that drive clk sinks, then take back a step that left its
+# cell later than the insertion target, its sinks over the slew limit, or its arrival no
+# better
+proc eco_clock_steps {cells steps late_goal slew_limit} {
+  set block [ord::get_db_block]
+  set stepped {}
+  dict for {name direction} $steps {
+    lassign [eco_clock_ladder $name] ladder position
+    if {$position < 0} continue
+    set next [expr {$position + $direction}]
+    if {$next < 0 || $next >= [llength $ladder]} continue
+    set master [[[$block findInst $name] getMaster] getName]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $ladder $next]] 0]
+    dict set stepped $name [list $master $direction]
+  }
+  set taken_back 0
+  eco_clock_update
+  dict for {name step} $stepped {
+    lassign $step master direction
+    lassign [dict get $cells $name] late early pins
+    set new_late [tcl::mathfunc::max {*}[lmap pin $pins {eco_clock_arrival $pin max}]]
+    set new_early [tcl::mathfunc::min {*}[lmap pin $pins {eco_clock_arrival $pin min}]]
+    if {$direction > 0} {
+      set worse [expr {$new_late >= $late}]
+    } else {
+      set worse [expr {$new_early <= $early || $new_late > $late_goal || [eco_clock_slew $pins] > $slew_limit}]
+    }
+    if {$worse} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      incr taken_back
+    }
+  }
+  if {$taken_back} {
+    eco_clock_update
+  }
+  set up [llength [lmap {name step} $stepped {expr {[lindex $step 1] > 0 ? 1 : [continue]}}]]
+  puts [format "clock: %d cells stepped up and %d down, %d taken back" $up \
+          [expr {[dict size $stepped] - $up}] $taken_back]
+  set kept {}
+  dict for {name step} $stepped {
+    if {[[[$block findInst $name] getMaster] getName] ne [lindex $step 0]} {
+      lappend kept $name [lindex $step 0]
+    }
+  }
+  return $kept
+}
+
+# A probe, run when ECO_CLOCK_ROUNDS is set, and in no whole run: balance the cells that
+# drive clk sinks on the parasitics read in this session, in rounds. Each round steps up
+# the late leaves, then steps late cells up and early cells down, and judges each step
+# here, taking back those that miss; the rounds stop when one gains less than 0.5 ps on
+# both insertion and skew, or after four, and a round that leaves either worse is taken
+# back whole. A late cell that a delay buffer precedes loses the buffer instead, and an
+# early cell with none may get one; a removed or added buffer leaves its net without
+# parasitics in this session, so those come last, once, on the figures after the rounds,
+# and the route and extraction after the ECO give their effect.
+proc eco_balance_clock_rounds {insertion skew slew_limit} {
+  set block [ord::get_db_block]
+  set cells [eco_clock_cells]
+  lassign [eco_clock_report "extracted, before balancing" $cells] worst_insertion worst_skew
+  set late_goal [expr {min($insertion, $worst_insertion)}]
+  set early_goal [expr {$late_goal - $skew}]
+
+  for {set round 1} {$round <= 4} {incr round} {
+    set changes [eco_clock_leaves $cells $late_goal]
+    set cells [eco_clock_cells]
+    lassign [eco_clock_plan $cells $late_goal $early_goal] removals steps insertions
+    lappend changes {*}[eco_clock_steps $cells $steps $late_goal $slew_limit]
+    set cells [eco_clock_cells]
+    lassign [eco_clock_report "extracted, after balancing round $round" $cells] round_insertion round_skew
+    # A step judged alone can delay the other cells on its net. In the first probe of
+    # these rounds, on the final database of runs/routed_balance.rst, the third round
+    # took insertion from 344.1 ps back to 357.4 ps (runs/leaf_steps.rst), so a round
+    # that leaves insertion or skew worse is taken back whole, and the rounds stop.
+    if {$round_insertion > $worst_insertion + 0.1 || $round_skew > $worst_skew + 0.1} {
+      foreach {name master} $changes {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      }
+      set cells [eco_clock_cells]
+      eco_clock_report "extracted, round $round taken back ([expr {[llength $changes] / 2}] cells)" $cells
+      break
+    }
+    set gain [expr {max($worst_insertion - $round_insertion, $worst_skew - $round_skew)}]
+    set worst_insertion $round_insertion
+    set worst_skew $round_skew
+    if {$gain < 0.5} break
+  }
+
+  # Remove and add delay buffers once, on the figures after the rounds
+  lassign [eco_clock_plan $cells $late_goal $early_goal] removals steps insertions
+  dict for {name parent} $removals {
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set buffer [$block findInst $parent]
+    set upper_net [[$buffer findITerm A] getNet]
+    set delay_net [[$buffer findITerm Y] getNet]
+    set delay_loads [llength [lmap iterm [$delay_net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$delay_loads != 1} {
+      puts "clock: $parent drives $delay_loads cells, kept"
+      continue
+    }
+    $input disconnect
+    $input connect $upper_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delay_net
+  }
+  puts "clock: [dict size $removals] delay buffers removed"
+
+  # Put a delay buffer ahead of each planned early cell
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set index 0
+  dict for {name flag} $insertions {
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set upper_net [$input getNet]
+    while {[$block findInst "clk_delay_[incr index]"] ne "NULL"} {}
+    set buffer [odb::dbInst_create $block $delay_master "clk_delay_$index"]
+    set delay_net [odb::dbNet_create $block "clk_delay_${index}_out"]
+    $delay_net setSigType CLOCK
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "clock: [dict size $insertions] delay buffers added"
+}
+
+# Plan the balancing of the cells that drive clk sinks. A cell more than 6 ps over the
+# late goal loses its delay buffer where the buffer does not take it below the early
+# bound, else it steps up; a cell more than 15 ps under the early goal with no delay
+# buffer gets one, else it steps down.
+proc eco_clock_plan {cells late_goal early_goal} {
+  set delay_of {}
+  set delay_values {}
+  dict for {name entry} $cells {
+    set parent [eco_clock_parent $name]
+    if {![string match clk_delay_* $parent]} continue
+    set delay [expr {[get_property [get_pins $parent/Y] arrival_max_rise]
+                     - [get_property [get_pins $parent/A] arrival_max_rise]}]
+    dict set delay_of $name [list $parent $delay]
+    lappend delay_values $delay
+  }
+  set buffer_delay [expr {[llength $delay_values] ? [tcl::mathop::+ {*}$delay_values] / [llength $delay_values] : 20.0}]
+  puts [format "clock: %d delay buffers ahead of sink drivers, mean delay %.1f ps" [dict size $delay_of] $buffer_delay]
+
+  set removals {}
+  set steps {}
+  dict for {name entry} $cells {
+    lassign $entry late early
+    if {$late <= $late_goal} continue
+    if {[dict exists $delay_of $name]} {
+      lassign [dict get $delay_of $name] parent delay
+      if {$late - $late_goal > 6 && $early - $delay * 0.95 / 1.05 >= $early_goal - 5} {
+        dict set removals $name $parent
+        continue
+      }
+    }
+    dict set steps $name 1
+  }
+  set insertions {}
+  dict for {name entry} $cells {
+    lassign $entry late early
+    if {$early >= $early_goal || [dict exists $steps $name] || [dict exists $removals $name]} continue
+    if {$early_goal - $early > 15 && ![dict exists $delay_of $name] && $late + $buffer_delay <= $late_goal} {
+      dict set insertions $name 1
+    } else {
+      dict set steps $name -1
+    }
+  }
+  list $removals $steps $insertions
+}

@@ -207,7 +207,13 @@ puts "eco: $tie_cells tie cells added for tie nets of more than $tie_group loads
 # Balance the core clock on extracted wire ahead of the repairs, which then see the
 # balanced arrivals. The targets leave 6 ps of the specification's 350 ps and 80 ps for
 # the new route of the ECO and the load of its hold buffers.
-eco_balance_clock $clock_eco_insertion $clock_eco_skew 72.0
+# ECO_CLOCK_ROUNDS selects the probe that balances in rounds and steps the leaves too
+# (runs/leaf_steps.rst); no whole run has used it.
+if {[info exists ::env(ECO_CLOCK_ROUNDS)]} {
+  eco_balance_clock_rounds $clock_eco_insertion $clock_eco_skew 72.0
+} else {
+  eco_balance_clock $clock_eco_insertion $clock_eco_skew 72.0
+}
 serial repair_design -slew_margin 10
 
 # repair_design left load pins over their limit on long nets whose driver passed: two
