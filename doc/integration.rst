@@ -7,12 +7,12 @@ macros. You integrate it from its hand-off views alone. The behaviour at the por
 specified in the Huasco tile interface, and the reasons behind the floorplan and the
 budgets are given in the Huasco tile specification.
 
-Every measured figure below names the run that measured it. The views of release 1.0
-are those that its release run built (run record "Release 1.0 run: one make signoff from
-a clean checkout", ``make signoff`` in a clean clone of 0e50ad7), and the figures below
-come from that run unless they name another. The tile of that run is not signed off: its
-routed clock tree misses the specification's insertion delay and skew, and four clock
-pins miss the clock-pin slew limit at TT by 1.1 ps (section Clocks). Figures of the
+Every measured figure below names the run that measured it. The views of release 1.1
+are those that its release run built (run record "Release 1.1 run: one make signoff from
+a clean checkout", ``make signoff`` in a clean clone of df6da05), and the figures below
+come from that run unless they name another. The sign-off command passes on that run,
+but the tile is not signed off: its routed clock tree misses the specification's
+insertion delay and skew (section Clocks). Figures of the
 views' checks that name an earlier database come from the views written from the first
 routed tile (run records "Project checks on bad inputs", section "Hand-off view checks",
 and "Port timing of the timing models").
@@ -59,9 +59,9 @@ from x = 229.77 um to the east edge holds no shape of the tile.
 
 Every signal pin is a rectangle 24 nm wide and 84 nm deep on the die edge. The placer sets the pin
 positions within each edge's range in every run, so take them from the release
-abstract. In the abstract of release 1.0 they lie as follows (pin centres).
+abstract. In the abstract of release 1.1 they lie as follows (pin centres).
 
-.. list-table:: Pin map of release 1.0
+.. list-table:: Pin map of release 1.1
    :header-rows: 1
 
    * - Edge
@@ -140,7 +140,7 @@ insertion delay. The specification limits it to 350 ps and the skew to 80 ps at 
 release run meets both limits after the tree stage but misses both once routed, so
 budget for the routed figures:
 
-.. list-table:: Core clock arrival at SS, release run of release 1.0
+.. list-table:: Core clock arrival at SS, release run of release 1.1
    :header-rows: 1
 
    * - Figure
@@ -148,24 +148,24 @@ budget for the routed figures:
      - Run
    * - insertion delay after the tree stage (own check, estimate)
      - 308.0 ps
-     - run record "Release 1.0 run: one make signoff from a clean checkout"
+     - run record "Release 1.1 run: one make signoff from a clean checkout"
    * - skew after the tree stage (own check, latest late less earliest early)
      - 76.3 ps
      - same run
    * - insertion delay and skew, routed and extracted (own check)
-     - 375.0 ps, 130.0 ps
+     - 353.2 ps, 105.9 ps
      - same run
    * - mean arrival at the registers, routed and extracted (sign-off)
-     - 294.2 ps
+     - 295.1 ps
      - same run
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the SS model
-     - 247.1 and 260.4 ps (min, rise and fall), 344.6 and 361.4 ps (max)
+     - 249.6 and 265.3 ps (min, rise and fall), 324.0 and 341.8 ps (max)
      - same run
 
 The model's figures are taken on the routed and extracted tile without OCV, while the
 tree stage's figures rest on placement parasitics. The specification limits the slew at
-every clock pin to 60 ps at TT. In the release run four flip-flops of core 0's output
-crossbar, all behind one clock-gate clone, read 61.1 ps; the other 19,549 clock pins pass.
+every clock pin to 60 ps at TT. In the release run the worst clock pin, a flip-flop of
+core 0's output crossbar, reads 53.1 ps, and none of the 19,553 clock pins is over.
 Setup and hold at every corner were timed with these slews and pass. The timing models give the insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, and their
 clock-to-output and setup arcs already contain the tree. So you time the tile as a
@@ -200,7 +200,7 @@ Test
 The tile has 16 scan chains: chains 0 to 13 shift on ``clk``, chain 14 on ``adc0_clk``
 and chain 15 on ``adc1_clk``. After the clock tree the restitch stage orders the
 flip-flops of each chain by clock leaf, which changes the lengths of the chains on
-``clk``. Their lengths in the netlist of release 1.0 (``chains.tsv`` of the restitch
+``clk``. Their lengths in the netlist of release 1.1 (``chains.tsv`` of the restitch
 stage of the release run) are:
 
 .. list-table::
@@ -251,26 +251,26 @@ If your bump array falls differently on the tile, the drop must be measured agai
 
 The drop limit is 3% of 0.63 V at SS, 18.9 mV on each rail. The release run measured
 power on the workload's activity at SS and the static drop with the feed points at the
-bump sites (run record "Release 1.0 run: one make signoff from a clean checkout"):
+bump sites (run record "Release 1.1 run: one make signoff from a clean checkout"):
 
-.. list-table:: Power and drop, workload at SS, release run of release 1.0
+.. list-table:: Power and drop, workload at SS, release run of release 1.1
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power (mW)
-     - 27.52
+     - 27.56
    * - clock tree, registers, logic (mW)
-     - 4.10, 6.44, 5.62
+     - 4.15, 6.45, 5.61
    * - SRAMs (mW)
      - 11.36, from the specification's SRAM figures (sign-off reads run-time copies of the
        kit's SRAM views without their own power)
    * - leakage (mW)
      - 0.94
    * - static drop on ``VDD``
-     - 9.63 mV, 1.53%, worst at the receive buffer's SRAM clock buffer on the north edge
+     - 9.21 mV, 1.46%, worst at the receive buffer's SRAM clock buffer on the north edge
    * - static drop on ``VSS``
-     - 7.20 mV, 1.14%, worst at a branch buffer of the clock tree near the centre
+     - 6.96 mV, 1.10%, worst at a branch buffer of the clock tree near the centre
 
 The first whole run from a clean checkout (run record "Release run from a clean
 checkout") counted the SRAM power twice (62.9 mW, with the kit views' own power) and
@@ -363,8 +363,8 @@ These limits remain, because a Liberty model of this kind cannot represent them:
 The hand-off SDC is for timing the tile's netlist with its SPEF. It loads with the
 netlist and the kit's Liberty alone and sources nothing (``make views-check-sdc``).
 Its port delays count from a reference pin, the register nearest the mean arrival
-of its clock, and its head lists those mean arrivals at SS. In the SDC of release 1.0
-they are 294.2 ps on ``clk``, 218.5 ps on ``adc0_clk`` and 207.2 ps on ``adc1_clk``; for
+of its clock, and its head lists those mean arrivals at SS. In the SDC of release 1.1
+they are 295.1 ps on ``clk``, 218.6 ps on ``adc0_clk`` and 206.9 ps on ``adc1_clk``; for
 the first routed tile, whose tree was an earlier one, they were 463.3, 242.6 and
 214.7 ps.
 

@@ -726,8 +726,8 @@ about 30 ps even lightly loaded, while splitting a run of length L saves 0.19 rc
 (about 6 ps on the 172 um trunk). The tree therefore has no repeater. The spokes cost
 about 36 ps of buffer delay, which the shorter root net pays back only in part, and four
 quadrant buffers in their place would have added one ``BUFx24`` stage (about 45 ps). The
-tree as built in release 1.0, and its figures on routed wire, are given in `As built in
-release 1.0`_; the tile misses both limits there.
+tree as built in release 1.1, and its figures on routed wire, are given in `As built in
+release 1.1`_; the tile misses both limits there.
 
 Workload loop
 -------------
@@ -1043,9 +1043,9 @@ limits above apply to the first.
 
 The derates add about 10% of the insertion delay (about 30 ps) to the project's skew and
 cancel in the midpoints, so the sign-off command's skew reads about 30 to 45 ps less
-on the same database. In the release 1.0 run it read 84.2 ps where the project's check
-read 130.0 ps, and its latency (the mean) read 294.2 ps where the project's insertion
-delay (the latest) read 375.0 ps.
+on the same database. In the release 1.1 run it read 59.2 ps where the project's check
+read 105.9 ps, and its latency (the mean) read 295.1 ps where the project's insertion
+delay (the latest) read 353.2 ps.
 
 IR drop
 ~~~~~~~
@@ -1124,14 +1124,15 @@ Power for the drop is taken at SS, the corner of the limit, on the final netlist
 extracted parasitics and the activity of the whole workload run (``+test=workload``),
 and the SRAMs add the figures in `IR drop`_.
 
-As built in release 1.0
+As built in release 1.1
 -----------------------
 
 This section gives the floorplan, the grid and the clock tree as the release run of
-release 1.0 built them (run record "Release 1.0 run: one make signoff from a clean
-checkout", ``make signoff`` in a clean clone of 0e50ad7), and derives their sizes and
-margins from that run's figures. The tile of that run is not signed off: it misses the
-insertion delay and skew of the core clock and, on four clock pins, the clock-pin slew.
+release 1.1 built them (run record "Release 1.1 run: one make signoff from a clean
+checkout", ``make signoff`` in a clean clone of df6da05), and derives their sizes and
+margins from that run's figures. Up to the restitch stage that run built the same
+databases as the release run of release 1.0. The sign-off command passes on it, but the
+tile is not signed off: it misses the insertion delay and skew of the core clock.
 
 Floorplan as built
 ~~~~~~~~~~~~~~~~~~
@@ -1161,7 +1162,7 @@ plan gives. The array ports of core 0 span x = 1.9 to 86.2 um and those of core 
 x = 161.6 to 198.1 um on the south edge, the network ports x = 81.0 to 159.0 um and the
 clock pin x = 211.98 um on the north edge, and the reset, mode and scan ports y = 4.5 to
 82.8 um on the west edge. After the repairs of the global route stage the design area is
-21,332 um² (62% of the core), and sign-off counts 15,525.7 um² of standard cells with
+21,369 um² (62% of the core), and sign-off counts 15,547.1 um² of standard cells with
 fill and taps left out.
 
 Grid as built
@@ -1185,7 +1186,7 @@ Grid as built
      - M5 to M6, M5 to M8 in stacks of at most 8 rows, M8 to M9
 
 The supply enters at the 15 bump sites of `Bump sites`_. The release run measured
-27.52 mW at SS on the workload, 43.7 mA for each rail at 0.63 V, or 6.2 mA for each of
+27.56 mW at SS on the workload, 43.7 mA for each rail at 0.63 V, or 6.2 mA for each of
 the 7 ``VDD`` sites and 5.5 mA for each of the 8 ``VSS`` sites on average. The drop
 against the limit of 18.9 mV:
 
@@ -1196,12 +1197,12 @@ against the limit of 18.9 mV:
      - Worst static drop
      - Margin
    * - ``VDD``
-     - 9.63 mV (1.53%), at the receive buffer's SRAM clock buffer on the north edge,
+     - 9.21 mV (1.46%), at the receive buffer's SRAM clock buffer on the north edge,
        35 um north of the last row of sites
-     - 9.27 mV
+     - 9.69 mV
    * - ``VSS``
-     - 7.20 mV (1.14%), at branch buffer 7 near the centre
-     - 11.70 mV
+     - 6.96 mV (1.10%), at branch buffer 7 near the centre
+     - 11.94 mV
 
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
@@ -1218,13 +1219,14 @@ Clock tree as built
    * - branches
      - 8 ``BUFx24``
    * - leaves
-     - 120, ``BUFx4`` to ``BUFx12`` after balancing
+     - 120, ``BUFx4`` to ``BUFx12f`` after balancing
    * - clock-gate clones
-     - 822, ``ICGx1`` to ``ICGx5`` (116 ``ICGx5``)
+     - 822, ``ICGx1`` to ``ICGx5`` (110 ``ICGx5``) and 3 ``ICGx8DC``
    * - group buffers of the free flip-flops
      - 233, ``BUFx2`` to ``BUFx10``
    * - delay buffers ahead of early gates and groups
-     - 374 ``BUFx2``: 224 from the tree stage and 150 from the global route stage
+     - 435 ``BUFx2``: 224 from the tree stage, 150 from the global route stage and a net
+       61 from the ECO, which added 67 and removed 6
 
 The tree stage's check on its own estimate reads 308.0 ps of insertion delay and 76.3 ps
 of skew at SS, within 350 and 80 ps, and 50.0 ps of clock-pin slew at TT. After the
@@ -1233,22 +1235,16 @@ arrivals of 52.0 ps at the trunk buffer, 112.1 ps at the root, 143.1 to 154.4 ps
 spokes, 187.5 to 204.7 ps at the branches, 241.6 to 280.3 ps at the leaves and 293.9 to
 360.8 ps at the gates.
 
-On the routed and extracted tile the same check reads 375.0 ps of insertion delay and
-130.0 ps of skew, 25 ps and 50 ps over the limits. The late arrivals spread over 88.7 ps,
-where `Clock tree stages`_ leaves 51 ps once the derates have taken their 29 ps. The latest
-sink lies behind branch 7, leaf 98 and a delay buffer that balancing put in on the
-estimate. From branch 7's output to leaf 98's output the path reads 85.1 ps, wire and
-leaf together, against 46 ps in the stage table. The routed wire from branch 4 to its
-leaves reads 12 to 51 ps and from branch 7 3 to 36 ps, against 4 to 18 ps on the other
-six branches and the 5 ps of the stage table. In the global route stage's guides, branches 4 and 7 run mostly on M4 and
-M5 at minimum width, while the other six run on M6 and M7 under the wide rule; a whole
-route of the same database puts all eight on M6 and M7, so an incremental route of that
-stage moves them. A probe that kept the upper tree on M6 and M7 through that stage cut
-the leaf wire of branches 4 and 7 to at most 26 and 27 ps, but its spoke wires grew
-slower and it read 389.8 ps and 134.4 ps before the ECO, so that move is not the whole
-cause (same run record). Four flip-flops behind one ``ICGx5`` clone of 24 loads read 61.1 ps
-of clock-pin slew at TT (79.0 ps at SS), where an ``ICGx5`` at 23 fF gives 40 ps at TT;
-the ECO had no stronger gate to give it.
+On the routed and extracted tile the same check reads 353.2 ps of insertion delay and
+105.9 ps of skew, 3.2 ps and 25.9 ps over the limits. The late arrivals spread over
+65.8 ps, where `Clock tree stages`_ leaves 51 ps once the derates have taken their 29 ps.
+The latest sink lies behind branch 4, leaf 52 (a ``BUFx5``) and group buffer 131. From
+branch 4's output to leaf 52's output the path reads 109.1 ps, wire and leaf together,
+against 46 ps in the stage table, and from leaf 52's output to the group buffer's output
+58.3 ps against 55 ps. On the flow's extraction after the ECO, the late arrivals behind
+branch 4 reach 353.2 ps, while those of the other seven branches end by 343.7 ps. The
+worst clock-pin slew at TT is 53.1 ps, on a flip-flop of core 0's output crossbar, and no
+clock pin is over 60 ps.
 
 Margins at release
 ~~~~~~~~~~~~~~~~~~
@@ -1261,37 +1257,37 @@ Margins at release
      - Limit
      - Margin
    * - setup on ``clk`` at SS, routed and extracted
-     - +7.6 ps
+     - +20.6 ps
      - 0
-     - 7.6 ps, 0.6% of the period
+     - 20.6 ps, 1.6% of the period
    * - hold at FF
-     - +1.5 ps
+     - +1.75 ps
      - 0
-     - 1.5 ps, beside the 10 ps of hold uncertainty
+     - 1.75 ps, beside the 10 ps of hold uncertainty
    * - setup on ``adc0_clk`` and ``adc1_clk`` at SS
-     - +940.9 and +771.9 ps
+     - +949.8 and +769.1 ps
      - 0
      - 38% and 31% of the period
    * - port registers on ``clk`` from the mean arrival at SS
-     - 51.5 ps
+     - 30.8 ps
      - 62.5 ps
-     - 11.0 ps
+     - 31.7 ps
    * - slew at SS
-     - 316.7 ps
+     - 312.1 ps
      - 320 ps
-     - 3.3 ps
+     - 7.9 ps
    * - static drop, worst rail
-     - 1.53%
+     - 1.46%
      - 3%
-     - 1.47 points
+     - 1.54 points
    * - insertion delay and skew at SS, routed
-     - 375.0 and 130.0 ps
+     - 353.2 and 105.9 ps
      - 350 and 80 ps
-     - missed by 25.0 and 50.0 ps
+     - missed by 3.2 and 25.9 ps
    * - clock-pin slew at TT
-     - 61.1 ps
+     - 53.1 ps
      - 60 ps
-     - missed by 1.1 ps
+     - 6.9 ps
 
 Size
 ----

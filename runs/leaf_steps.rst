@@ -155,10 +155,14 @@ parasitics in the session, which is the first suspect.
 Conclusions and what was not done
 ---------------------------------
 
-- Probe A's ECO became release 1.1 (with the tie loads grouped by pin place).
+- Probe A's ECO, with the tie loads grouped by their pins' places, is the ECO of release
+  1.1 (runs/release_1_1.rst). That run's global route stage did not repeat the database
+  that these probes read, so its figures differ from probe A's.
 - Probe B is not in any whole run, and the flow does not use it unless
   ``ECO_CLOCK_ROUNDS`` is set. Before it can: the session must time the new delay buffers'
   nets (or route and extract between rounds), the early side must be bounded when a leaf
   steps up, and the hold repair must hold on the extracted route.
-- A probe of the setup repair at 25 ps of margin was started in a whole run and stopped
-  before its ECO, to leave the machine to the release run; it has no result.
+- Two probes of the setup repair at 25 ps of margin have no result: one whole run was
+  stopped before its ECO, to leave the machine to the release run, and an ECO on a copy
+  of the release run's final database was killed by the kernel for want of memory in its
+  detailed route, while the release run's sign-off ran beside it.

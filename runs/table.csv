@@ -18,3 +18,4 @@ spokes_whole_sized,same database to the final stage; ECO of 17e9558 (driver sizi
 release_1_0,release 1.0 (clean clone at 0e50ad7; one make signoff from an empty build),ECO (routed; whole sign-off run),+7.6 (SS extracted),0.0,771.9,+1.5 (FF extracted),0 (global route),0 (ECO detailed route),21332 (design area at global route),release_1_0.rst
 eco_dc_gates,release run final database; ECO with the DC clock gates allowed (after release 1.0),ECO (routed; probe of one stage with sign-off clocks slack electrical drc lvs routing),+8.2 (SS extracted),0.0,771.4,+2.0 (FF extracted),not run (release run's global route),0 (ECO detailed route),not read,eco_dc_gates.rst
 routed_balance,clean clone at ba1ba57 fast-forwarded before the ECO to 9b6354b and then a7d4683 (not released),ECO (routed; whole sign-off run),-0.8 (SS extracted),-0.8,770.5,+3.6 (FF extracted),0 (global route),0 (ECO detailed route),not read,routed_balance.rst
+release_1_1,clean clone of df6da05 (release 1.1),ECO (routed; whole sign-off run; SIGNOFF PASS),+20.6 (SS extracted),0.0,769.1,+1.75 (FF extracted),0 (global route),0 (ECO detailed route),15547 (sign-off cell area),release_1_1.rst
