@@ -69,9 +69,17 @@ endpoints against 452, 1,663 hold buffers against 2,031, clk setup -11.0 ps agai
 +7.0 ps at the end of the stage). Of the stage's databases, 2,506 instances differ in
 place or master, among them delay buffers and group buffers that the balancing places.
 The builds of runs/routed_balance.rst ran two at a time on the same machine and agreed;
-this one ran beside one other whole build and two ECO probes. Which step differs was not
-traced; the four runs of runs/repeat.rst did not show it. So the build repeats up to the
-restitch, and the global route stage can still differ between runs of the same commit.
+this one ran beside one other whole build and two ECO probes.
+
+After the release, the global route stage was run twice more, side by side at its pinned
+eight threads, each in a clone of df6da05 with a copy of this run's build folder up to
+the restitch (``make global_route``, 19:29 to 20:22 UTC). Both gave this run's result: the
+same 674,714.4 um before legalization, 455 setup endpoints, 1,663 hold buffers, timing
+report and route guides (the databases differ only in their bytes, as in
+runs/routed_balance.rst). So the stage repeats on this machine, and the two builds of
+the earlier session, which agreed with each other, agree with neither. The machine is
+replaced between sessions; which step of the stage is sensitive to that was not traced,
+so a rebuild of df6da05 elsewhere may differ from the global route stage on.
 
 Clock tree
 ----------
@@ -210,8 +218,8 @@ What failed or went unchecked
 -----------------------------
 
 - The own routed clock check: 353.2 ps and 105.9 ps against 350 and 80 ps.
-- The global route stage did not repeat the earlier builds (section Repeat); its cause
-  was not traced.
+- The global route stage repeats on one machine but gave another result on the machine
+  of the earlier session (section Repeat); the sensitive step was not traced.
 - Hold at FF passes by 1.75 ps, which leaves no room for a change of route.
 - The SRAMs' timing views are typical only, so paths into and out of them are estimates.
 

@@ -55,11 +55,13 @@ the midpoints between early and late arrival over the flip-flops only, while the
 project's check takes the latest late arrival less the earliest early one over
 flip-flops and SRAM pins (specification, Skew figures).
 
-The run also showed that the build does not yet repeat in full. Its stages up to the
-restitch were byte-identical to those of release 1.0's run and of the two earlier builds
-of the same flow, but its global route stage ended with another placement and other
-repairs than those builds (runs/release_1_1.rst, Repeat). The cause was not traced, so a
-rebuild of df6da05 may give other figures from that stage on.
+The build repeats on one machine but not yet across machines. The run's stages up to
+the restitch were byte-identical to those of release 1.0's run and of the two earlier
+builds of the same flow, and two more runs of its global route stage gave its result
+exactly; but the two earlier builds, made on the machine of an earlier session, ended
+that stage with another placement and other repairs (runs/release_1_1.rst, Repeat). The
+sensitive step was not traced, so a rebuild of df6da05 on another machine may give other
+figures from that stage on.
 
 | Figure | Release 1.0 run | Release 1.1 run |
 |---|---|---|
