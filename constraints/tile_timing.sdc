@@ -98,10 +98,11 @@ set_output_delay {*}$adc1_outside -min 0 [get_ports {scan_out[15]}]
 # Resets
 set reset_inputs [get_ports {rst_n rst_adc0_n rst_adc1_n}]
 
-# The resets are asynchronous at the pins and their release is synchronized, so
-# their spread to the synchronizers and the shift-mode bypass is bounded by one core clock period.
+# The resets are asynchronous at the pins, and two-stage synchronizers take both their
+# assertion and their release, so the pins reach only the first stages and the test-mode
+# bypass. Those paths are bounded by one core clock period.
 set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs
-# The synchronizers take the reset release at any time, so the reset pins have no hold check.
+# The synchronizers sample the pins at any time, so the reset pins have no hold check.
 set_false_path -hold -from $reset_inputs
 
 # ADC FIFO crossings

@@ -144,8 +144,17 @@ module core_adc_rx (
     end
   end
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic adc_checks_off;
+  always_ff @(posedge adc_clk)
+    if (!adc_rst_n)
+      adc_checks_off <= 1'b0;
+    else if (test_mode)
+      adc_checks_off <= 1'b1;
+
   // Catch a beat lost to a full FIFO
-  no_beat_lost: assert property (@(posedge adc_clk) disable iff (!adc_rst_n)
+  no_beat_lost: assert property (@(posedge adc_clk) disable iff (!adc_rst_n || test_mode || adc_checks_off)
     !(port_valid && full));
 
 endmodule

@@ -5,6 +5,7 @@ module core_decode
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Instruction from fetch
   input  logic [63:0] instruction,
@@ -320,16 +321,25 @@ module core_decode
 
   assign move_allow = !reader_pending;
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Check the scoreboard
-  a_move_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_move_expected: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     move_done -> mvm_pending && move_allow);
-  a_read_done_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_done_expected: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     buffer_read_done -> reader_pending);
-  a_one_mvm: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_mvm: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     fire && issue_mvm -> !mvm_pending);
-  a_vector_busy_follows: assert property (@(posedge clk) disable iff (!rst_n)
+  a_vector_busy_follows: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     $past(vector_start) -> vector_busy);
-  a_reader_done_first: assert property (@(posedge clk) disable iff (!rst_n)
+  a_reader_done_first: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     $past(vector_busy) && !vector_busy -> !reader_pending);
 
 endmodule

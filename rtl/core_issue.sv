@@ -5,6 +5,7 @@ module core_issue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Run control
   input  logic        start,
@@ -268,12 +269,21 @@ module core_issue
   // drops busy
   assign dma_busy = send_valid || (send_wait && send_busy) || receive_valid || (receive_wait && receive_busy);
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Check run control
-  a_pc_at_issue: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pc_at_issue: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     running && issue_valid -> issue_pc == pc);
-  a_send_busy_follows: assert property (@(posedge clk) disable iff (!rst_n)
+  a_send_busy_follows: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     $past(send_valid && send_ready) -> send_busy);
-  a_receive_busy_follows: assert property (@(posedge clk) disable iff (!rst_n)
+  a_receive_busy_follows: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     $past(receive_valid && receive_ready) -> receive_busy);
 
 endmodule

@@ -591,30 +591,39 @@ module core_mu (
     end
   end
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Check the places, the queues and the ports
-  a_read_grants: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_grants: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     (({vector_read_grant, store_read_grant, early_read, copy_read_grant} & ({vector_read_grant, store_read_grant, early_read, copy_read_grant} - 1'b1)) == '0));
-  a_early_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_early_order: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     early_count <= early_next && early_next <= 3'(EARLY));
-  a_write_grants: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_grants: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     (({vector_write_grant, load_write_grant} & ({vector_write_grant, load_write_grant} - 1'b1)) == '0));
-  a_hold_room_0: assert property (@(posedge clk) disable iff (!rst_n)
+  a_hold_room_0: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     !(incoming[0] && hold_valid[0] && !free[0]));
-  a_hold_room_1: assert property (@(posedge clk) disable iff (!rst_n)
+  a_hold_room_1: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     !(incoming[1] && hold_valid[1] && !free[1]));
-  a_queue_room_0: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_room_0: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     push[0] -> queued[0] != 4'(DEPTH));
-  a_queue_room_1: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_room_1: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     push[1] -> queued[1] != 4'(DEPTH));
-  a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     credit[0] <= 4'(DEPTH) && credit[1] <= 4'(DEPTH) && queued[0] <= credit[0] && queued[1] <= credit[1]);
-  a_answer_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_answer_expected: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     |smem_rsp_valid -> active);
-  a_idle_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  a_idle_empty: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     !active -> request_valid == 2'b00 && hold_valid == 2'b00 && !read_valid);
-  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     start -> !active && (store || !load_busy));
-  a_copy_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_copy_idle: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     copy_start -> !copy_active);
 
 endmodule

@@ -271,6 +271,7 @@ module core_vfu #(
 
     core_vfu_lane u_lane (
       .clk               (clk),
+      .rst_n             (rst_n),
       .test_mode         (test_mode),
       .enable            (lane_enable),
       .shift             (shift_held),
@@ -333,17 +334,26 @@ module core_vfu #(
     end
   end
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Check the handshakes
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     !(start && busy));
 
-  start_with_empty_buffers: assert property (@(posedge clk) disable iff (!rst_n)
+  start_with_empty_buffers: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     !(start && (|buffer_ready || |stage_valid || word_full)));
 
-  write_only_when_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  write_only_when_busy: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     !(rf_write_valid && !busy));
 
-  freeze_only_on_full_word: assert property (@(posedge clk) disable iff (!rst_n)
+  freeze_only_on_full_word: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     !(freeze && !word_full));
 
 endmodule

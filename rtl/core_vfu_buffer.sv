@@ -66,14 +66,23 @@ module core_vfu_buffer (
 
   assign head = slot_data[read_slot];
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Keep the counts in range
-  reserve_with_room: assert property (@(posedge clk) disable iff (!rst_n)
+  reserve_with_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     !(reserve && !room));
 
-  fill_after_reserve: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_after_reserve: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     !(fill && filled == reserved));
 
-  release_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  release_when_ready: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     !(release_word && !ready));
 
 endmodule

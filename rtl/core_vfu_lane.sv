@@ -2,6 +2,7 @@
 
 module core_vfu_lane (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               test_mode,
   input  logic               enable,
 
@@ -122,6 +123,16 @@ module core_vfu_lane (
 
   assign product_fits = &product[47:15] || ~|product[47:15];
 
-  interpolation_in_range: assert property (@(posedge clk) !result_valid || product_fits);
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
+  interpolation_in_range: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
+    !result_valid || product_fits);
 
 endmodule

@@ -87,10 +87,19 @@ module core_xbar_in (
 
   assign stream_busy = streaming || dac_valid;
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Check the stream framing
-  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     stream_start -> !stream_busy);
-  a_copy_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  a_copy_idle: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     input_write -> !stream_busy);
 
 endmodule

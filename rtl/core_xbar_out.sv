@@ -233,11 +233,20 @@ module core_xbar_out (
     end
   end
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Check the command sequence
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !array_rst_n)
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !array_rst_n || test_mode || checks_off)
     !(mvm_start && mvm_busy));
 
-  add_within_mvm: assert property (@(posedge clk) disable iff (!rst_n || !array_rst_n)
+  add_within_mvm: assert property (@(posedge clk) disable iff (!rst_n || !array_rst_n || test_mode || checks_off)
     !(add_valid && state == IDLE));
 
 endmodule

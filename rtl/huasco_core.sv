@@ -152,6 +152,7 @@ module huasco_core #(
   core_decode u_decode (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .instruction       (instruction),
     .instruction_pc    (instruction_pc),
     .advance           (advance),
@@ -225,6 +226,7 @@ module huasco_core #(
   core_issue u_issue (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .start             (start),
     .start_pc          (start_pc),
     .halt              (halt),
@@ -460,28 +462,37 @@ module huasco_core #(
     return offset <= last;
   endfunction
 
-  a_error_pulse: assert property (@(posedge clk) disable iff (!rst_n)
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
+  a_error_pulse: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     mvm_error -> mvm_pending);
-  a_mvm_idle_at_start: assert property (@(posedge clk) disable iff (!rst_n)
+  a_mvm_idle_at_start: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     mvm_start -> !mvm_busy);
-  a_vector_write_owned: assert property (@(posedge clk) disable iff (!rst_n)
+  a_vector_write_owned: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     vector_write_valid -> inside_range(vector_write_address, vector_dest, 6'd7));
-  a_load_write_outside_copy: assert property (@(posedge clk) disable iff (!rst_n)
+  a_load_write_outside_copy: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     u_mu.load_write_grant && copy_busy
       -> !inside_range(u_mu.rf_write_address, copy_base, 6'd15));
-  a_load_write_outside_vector: assert property (@(posedge clk) disable iff (!rst_n)
+  a_load_write_outside_vector: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     u_mu.load_write_grant && vector_running
       -> !inside_range(u_mu.rf_write_address, vector_scale, 6'd15)
        && !inside_range(u_mu.rf_write_address, vector_bias, 6'd15)
        && !inside_range(u_mu.rf_write_address, vector_dest, 6'd7)
        && !(vector_source_rf && inside_range(u_mu.rf_write_address, vector_source, 6'd7)));
-  a_vector_write_outside_memory: assert property (@(posedge clk) disable iff (!rst_n)
+  a_vector_write_outside_memory: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     vector_write_valid && memory_busy
       -> !inside_range(vector_write_address, memory_base, memory_last));
-  a_vector_write_outside_load: assert property (@(posedge clk) disable iff (!rst_n)
+  a_vector_write_outside_load: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     vector_write_valid && load_busy
       -> !inside_range(vector_write_address, load_base, load_last));
-  a_load_write_inside_load: assert property (@(posedge clk) disable iff (!rst_n)
+  a_load_write_inside_load: assert property (@(posedge clk) disable iff (!rst_n || test_mode || checks_off)
     u_mu.load_write_grant -> load_busy && inside_range(u_mu.rf_write_address, load_base, load_last));
 
 endmodule

@@ -374,6 +374,7 @@ module huasco_tile #(
   tile_net_tx u_net_tx (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .net_tx_valid       (tx_valid),
     .net_tx_head        (net_tx_head),
     .net_tx_class       (net_tx_class),
@@ -397,6 +398,7 @@ module huasco_tile #(
   tile_config u_config (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .start_in           (rx_start),
     .start_pc_in        (rx_start_pc),
     .halt_in            (rx_halt),

@@ -3,6 +3,7 @@
 module tile_config (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   // Decoded configuration
   input  logic [1:0]        start_in,
@@ -115,9 +116,18 @@ module tile_config (
     status_payload[78:72]   = tile_id;
   end
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Invariant. It starts one cycle after rst_n is high, because a simulation can
   // reach its first edge with random state before the reset synchronizer acts.
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(status_request && status_pending));
 
 endmodule

@@ -201,8 +201,17 @@ module tile_net_dma (
   assign smem_req_tag[0] = {2'b00, request_tag[0]};
   assign smem_req_tag[1] = {2'b00, request_tag[1]};
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // A popped flit arrives two cycles after its pop
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || !$past(rst_n, 2))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || !$past(rst_n, 2) || test_mode || checks_off)
     flit_valid == $past(pop_valid & pop_ready, 2));
 
   // Capture the banks' answers

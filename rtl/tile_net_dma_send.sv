@@ -202,18 +202,27 @@ module tile_net_dma_send (
     packet_flit[127:64] = mask[!base[0]][packet_flit_select] ? staging[!base[0]][packet_flit_select] : 64'd0;
   end
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Invariants. They start one cycle after rst_n is high, because a simulation can
   // reach its first edge with random state before the reset synchronizer acts.
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n)) (pending & done) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off) (pending & done) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     ((pending | done) & ~mask) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     active || pending == '0);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !accept || (command_length != 7'd0 && command_length <= 7'd64));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !packet_done || (packet_valid && !gathered));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !staged || !gathered);
 
 endmodule

@@ -726,43 +726,52 @@ module tile_net_rx
 
   assign occupancy = used;
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Invariants. They start one cycle after rst_n is high, because a simulation can
   // reach its first edge with random state before the reset synchronizer acts.
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n)) used <= 8'(RX_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off) used <= 8'(RX_ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     filling || used + free_count == 8'(RX_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     data_owed <= 8'(RX_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     config_owed <= 3'(CONFIG_CREDITS));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     config_count <= (CONFIG_BITS+1)'(CONFIG_CREDITS));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n)) !(release_open && store));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off) !(release_open && store));
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(flush_go && grant != 2'b00));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !popped || queue_valid[popped_queue]);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !popped || popped_only == (popped_entry == queue_tail[popped_queue]));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(engine_busy == 2'b11 && engine_fifo[0] == engine_fifo[1]));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(grant[0] && engine_busy[0]) || pop_fifo[0] == engine_fifo[0]);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(grant[1] && engine_busy[1]) || pop_fifo[1] == engine_fifo[1]);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(flush_go && popped && popped_queue == flush_fifo));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(pop_ready != 2'b00 && popped_empties && pick_queue == popped_queue));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(pop_ready[0] && popped_engine[0]) || pop_fifo[0] == popped_queue);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(pop_ready[1] && popped_engine[1]) || pop_fifo[1] == popped_queue);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(popped && popped_engine == 2'b00) || flush_active);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !join_link || queue_tail[open_fifo] != free_tail);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(popped && free_count != 8'd0) || popped_entry != free_tail);
 
 endmodule

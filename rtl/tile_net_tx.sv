@@ -5,6 +5,7 @@ module tile_net_tx
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   // Link
   output logic              net_tx_valid,
@@ -178,15 +179,24 @@ module tile_net_tx
     end
   end
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Invariants. They start one cycle after rst_n is high, because a simulation can
   // reach its first edge with random state before the reset synchronizer acts.
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n)) data_credits >= data_spent);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off) data_credits >= data_spent);
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     config_credits >= config_spent);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(credit_in[0] && data_credits == 8'd255));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(credit_in[1] && config_credits == 8'd255));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n)) !active || source != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off) !active || source != 2'd3);
 
 endmodule

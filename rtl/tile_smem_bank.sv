@@ -269,20 +269,29 @@ module tile_smem_bank (
     rsp_rdata <= d_half ? data_row[127:64] : data_row[63:0];
   end
 
+  // The assertions stand down from the rise of test_mode until the next reset, since scan
+  // shift leaves every register in an arbitrary state until then
+  logic checks_off;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_off <= 1'b0;
+    else if (test_mode)
+      checks_off <= 1'b1;
+
   // Invariants, from one cycle after reset is released
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     (grant & (grant - 3'd1)) == '0 && (grant & ~req_valid) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(clearing && |grant));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(store_skip && |grant));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(clearing && c_valid));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     !(data_write_enable && c_valid));
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     (rsp_valid & (rsp_valid - 3'd1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n) || test_mode || checks_off)
     (c_requester & (c_requester - 3'd1)) == '0 && (d_requester & (d_requester - 3'd1)) == '0);
 
 endmodule

@@ -147,6 +147,7 @@ module tile_net_dma_tb;
   tile_net_tx u_tx (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (1'b0),
     .net_tx_valid       (net_tx_valid),
     .net_tx_head        (net_tx_head),
     .net_tx_class       (net_tx_class),
@@ -202,6 +203,7 @@ module tile_net_dma_tb;
   tile_config u_config (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (1'b0),
     .start_in           (rx_start),
     .start_pc_in        (rx_start_pc),
     .halt_in            (rx_halt),
