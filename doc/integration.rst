@@ -179,9 +179,11 @@ through its own synchronizers, so you need no relation between the three clocks.
 Resets
 ------
 
-The three resets are asserted low, asynchronous at the pins and released through
-synchronizers inside the tile, so their release can come at any time relative to the
-clocks. Hold each reset for at least 4 cycles of its clock.
+The three resets are asserted low and asynchronous at the pins. Synchronizers inside
+the tile sample them for both the assertion and the release, so either can come at any
+time relative to the clocks. Hold each reset for at least 4 cycles of its clock. The
+logic enters reset two edges after the pin falls, so a packet or DAC stream in progress
+is cut a few cycles after the fall (Huasco tile interface, Clocks and resets).
 
 At power-up, assert all three resets with the clocks running, then release them. The
 interface sets no order for their release. ``rst_n`` resets the cores, the shared memory attributes and the network, and

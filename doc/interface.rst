@@ -143,8 +143,10 @@ asynchronous to ``clk`` and to the other array clock. In shift mode every clock 
 at 100 MHz.
 
 Each reset is asserted low, is asynchronous at the pin, and must be held for at least 4
-cycles of its clock. Its release is synchronized inside the tile, so the logic leaves
-reset 2 to 3 cycles after the pin rises.
+cycles of its clock. A two-stage synchronizer inside the tile samples the pin for both
+the assertion and the release, so the logic enters reset at the second edge of its clock
+after the pin falls and leaves it at the second edge after the pin rises. A pin that
+changes within the setup window of an edge can take one edge more.
 
 .. list-table::
    :header-rows: 1
@@ -165,10 +167,13 @@ reset 2 to 3 cycles after the pin rises.
      - As ``rst_adc0_n``, for core 1.
      - Core 0, the shared memory and the network.
 
-No port accepts a transfer while the logic behind it is in reset. During ``rst_n``,
-``net_rx_credit`` and ``net_tx_valid`` stay low, flits on ``net_rx_*`` are ignored,
-and the DAC ports are idle. ADC beats are dropped while either of the two resets of
-their core is asserted.
+No port accepts a transfer while the logic behind it is in reset. Every output comes
+from a register with a synchronous reset. Count the first ``clk`` edge after ``rst_n``
+falls as edge 1. Flits on ``net_rx_*`` are ignored from edge 3, and ``net_rx_credit``,
+``net_tx_valid`` and both DAC valids are low at edge 4 and every later edge until the
+reset ends, so a packet or DAC stream in progress is cut there. ADC beats are dropped
+while either of the two resets of their core is in effect. A core whose array reset is
+still asserted when ``rst_n`` ends shows error code 3, and a start clears it.
 
 After ``rst_n`` ends, each bank clears all 64 rows of its attribute memory, which takes
 64 cycles, so every shared-memory word is invalid with count 0. The bank grants no
@@ -195,7 +200,8 @@ Modes
      - every clock 10 ns, from its own port
 
 In shift mode the reset synchronizers and the clock gates are bypassed. A return to
-``func`` needs a reset of every domain.
+``func`` needs a reset of every domain, with each reset pin low for at least 2 cycles of
+its clock before ``test_mode`` falls.
 
 Outputs in test modes
 ---------------------
@@ -476,7 +482,8 @@ is computed exactly, with an arithmetic shift. The activation gives
   ``y = sat8(base[s] + ((slope[s] * t) >>> 8))``
 
 where ``sat8`` clamps to -128 to 127. ``y[j]`` is written to byte ``j mod 8`` of
-register-file word ``rf + j/8``.
+register-file word ``rf + j/8``. A ``vec`` whose destination words overlap its source,
+scale or bias words gives undefined results, except that ``rf`` may equal ``src_word``.
 
 .. list-table:: Activation tables
    :header-rows: 1
@@ -600,7 +607,9 @@ Network link
 
 Flits are 128 bits, one per ``clk`` cycle each way, with ``valid``, ``head`` (first flit
 of a packet) and ``class`` (0 data, 1 configuration). A flit of one class is sent only
-against a credit of that class. Credits are returned one a cycle on each bit of the
+against a credit of that class. A packet starts only when the transmitter holds a credit
+for each of its flits (1 + ``ceil(length / 2)`` for data, 2 for a status reply), so the
+link partner must grant at least 5 data credits and 2 configuration credits. Credits are returned one a cycle on each bit of the
 credit port: bit 0 for data, bit 1 for configuration. While ``net_tx_valid`` is low,
 ``net_tx_head`` and ``net_tx_class`` are 0.
 
@@ -678,7 +687,9 @@ Packet kinds
      - 1
      - one flit, sent by the tile
 
-The tile does not check the destination field of the packets that it receives.
+The tile does not check the destination field of the packets that it receives. Header
+fields that a packet's kind does not use, and bits 127:64 of an instruction-load payload
+flit, are ignored.
 
 Receiving data
 ~~~~~~~~~~~~~~
@@ -791,6 +802,10 @@ destination, length 1 and one payload flit:
    * - 4
      - an illegal opcode
 
+PC is the address of the next instruction that the core would issue: after a ``halt``
+instruction the address after it, and after an illegal opcode, an MVM error, a halt
+packet or an array reset the instruction that did not issue.
+
 Array interface
 ---------------
 
@@ -810,7 +825,8 @@ A beat that arrives while no MVM waits for it, or before the first-marked beat o
 waiting MVM, is dropped and counted as stray. A first-marked beat during an MVM (error
 1), or an MVM that has not received its 32 beats within 128 cycles of its last DAC beat
 (error 2), ends the MVM without moving a result, and the core stops with that error
-code. The next MVM then takes only its own beats.
+code. An MVM error sets the error code of a core that has already stopped, if its code
+is 0. The next MVM then takes only its own beats.
 
 Requests that meet
 ------------------

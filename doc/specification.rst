@@ -94,7 +94,8 @@ Units
 Memories, clock gates and synchronizers sit behind the wrappers ``huasco_sram_*``,
 ``huasco_clock_gate``, ``huasco_sync`` and ``huasco_reset_sync``. Every functional
 flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
-one. Only the reset synchronizers use ``DFFASRHQNx1_ASAP7_75t_R``.
+one. The reset synchronizers use ``DFFASRHQNx1_ASAP7_75t_R`` with both asynchronous pins
+held inactive. The cell has no scan twin, so the synchronizers stay off the scan chains.
 
 Core pipeline
 -------------
@@ -226,7 +227,10 @@ Vector unit
 ``core_vfu`` computes ``act(((a * scale) >>> shift) + bias)`` for 64 elements and
 writes INT8 results. Each lane has one multiplier, used once for the scale and once for
 the interpolation of the activation, so an element takes two lane cycles and a pass
-takes 128/``LANES`` cycles (64 with two lanes). The multiplier and the table lookup are
+issues its elements in 128/``LANES`` cycles (64 with two lanes). A pass that reads its
+source from the register file (``src`` 1) needs 40 reads of the register file's one read
+port (8 source, 16 scale and 16 bias words), so with four lanes it issues its elements
+in 40 cycles. The multiplier and the table lookup are
 pipelined over several stages. Sigmoid and tanh use the 16-segment tables held in logic
 in ``huasco_pkg``. Scale and bias come from the register file, 32 word reads a pass.
 
@@ -471,8 +475,10 @@ its pins.
 Resets
 ~~~~~~
 
-Each domain has its own reset pin, asserted low, asynchronous at the pin and released
-through a two-stage synchronizer. ``rst_adc0_n`` and ``rst_adc1_n`` each have a
+Each domain has its own reset pin, asserted low and asynchronous at the pin. A
+two-stage synchronizer samples it for both the assertion and the release, so every
+reset that feeds logic changes only at an edge of that logic's clock, and all the
+flip-flops of a domain enter and leave reset at the same edge. ``rst_adc0_n`` and ``rst_adc1_n`` each have a
 synchronizer on ``clk`` for the core side and one on their array clock for the FIFO
 write side. The write-side synchronizer is also driven by ``rst_n``, so an ADC FIFO is
 cleared on both sides while either of its domains is in reset.
@@ -487,10 +493,8 @@ A reset of one array clock domain alone ends that core's MVM in progress, clears
 FIFO and stops the core with error code 3. The other core, the shared memory and the
 network keep running.
 
-No port accepts a transfer while the logic behind it is in reset. ``net_rx_credit`` and
-``net_tx_valid`` stay low during ``rst_n``, and ADC beats are dropped while either reset
-of their core is asserted. The pin-level outcome of each reset is given in Huasco tile
-interface, Clocks and resets.
+The edges at which the ports enter and leave reset, and the pin-level outcome of each
+reset, are given in Huasco tile interface, Clocks and resets.
 
 Modes
 ~~~~~
@@ -515,9 +519,10 @@ You enter ``shift`` by setting ``test_mode`` and ``scan_en`` to 1 and running ev
 at 100 MHz from its own port. Each reset pin then reaches the logic without its
 synchronizer. The shifted state is arbitrary, so a return to ``func`` needs a reset of
 every domain. Assert all three resets, clear ``scan_en`` and ``test_mode``, start the
-functional clocks and then release the resets. Assert the resets before you clear
-``test_mode``, so that the internal resets stay asserted while the synchronizers are
-switched back in.
+functional clocks and then release the resets. Hold the reset pins low for at least 2
+cycles of each clock before you clear ``test_mode``, so that the synchronizers, which
+sample the pins in every mode, already hold the resets asserted when they are switched
+back in.
 
 ``scan_out`` is 0 whenever ``test_mode`` is low. The stitching stage ends each chain on an
 AND gate with ``test_mode`` in front of its ``scan_out`` pin, and the RTL drives
@@ -757,8 +762,14 @@ until about cycle 83, and the next ``mvm`` starts at about cycle 100.
 
 The loop keeps x (16 words), two y buffers (16), scale (16) and bias (16) in the
 register file, which fills all 64 words. The scalar registers hold the loop's addresses
-and count. A short prologue and epilogue fill and drain the pipeline. With ``LANES`` = 1
-the vector pass alone takes 128 cycles, so the rate needs at least two lanes.
+and count. A short prologue and epilogue fill and drain the pipeline.
+
+The 88-cycle rate holds with two lanes only. With ``LANES`` = 1 the vector pass alone
+takes 128 cycles. With four lanes the loop takes about 100 cycles, because the pass reads
+its 32 scale and bias words on consecutive cycles at the first priority of the register
+file's read port, so the store, and the copy behind it, wait until the pass has read them.
+A bench run of the RTL with ``LANES`` set to 4 gave 98.69 cycles in the ``workload`` run
+and 99.62 in the ``review`` run (runs/lanes4.rst).
 
 Budgets
 -------
@@ -914,7 +925,7 @@ iteration fits beside it.
    * - Resource
      - Use in one period
    * - vector unit, ``LANES`` = 2
-     - 78 of 88 cycles, 64 of them issuing elements (see `Latencies`_)
+     - 77 of 88 cycles, 64 of them issuing elements (see `Latencies`_)
    * - register-file read port
      - 56 of 88 cycles (32 scale and bias, 8 store, 16 copy)
    * - register-file write port
@@ -951,12 +962,15 @@ the DAC port cancel out.
    * - load of eight words, requested back to back
      - last word at most 7 cycles after its request, 14 after the first
      - as above, with eight words
-   * - store of up to eight words behind another memory instruction
+   * - store of up to eight words behind a load of eight or more words
      - delays the next memory instruction by at most one cycle a word
      - a load behind a store and a load against the load alone, for one and eight words
    * - vector pass behind another pass
-     - issues 128/``LANES`` + 14 cycles after it, 78 with two lanes
-     - two passes against one, exactly
+     - issues 128/``LANES`` + 13 cycles after a pass on the result buffer (``src`` 0),
+       77 with two lanes and 45 with four, and 78 cycles after a pass on the register
+       file (``src`` 1) with two lanes, 54 with four, because that pass then issues its
+       elements in 40 cycles
+     - two ``src`` 1 passes against one, exactly, with two lanes
    * - vector pass at any start cycle
      - same time in every cycle, so each scalar instruction ahead of it adds exactly one
        cycle
@@ -972,11 +986,11 @@ the store's delay adds directly to the time before the copy and the next MVM.
 
 A pass issues one group of ``LANES`` elements every two cycles, 128/``LANES`` cycles for
 the 64 elements. The fetch of its first operands, the eight lane stages and the last
-result word add 14 cycles, so a pass occupies the vector unit for 78 of the 88 cycles of
-the loop. It must finish before the next move into the result buffer, which comes about
+result word add 13 cycles for a pass on the result buffer and 14 for one on the register
+file, so the loop's pass occupies the vector unit for 77 of the 88 cycles of the loop. It must finish before the next move into the result buffer, which comes about
 80 cycles after the previous one, or it would set the period instead of the MVM unit.
 On the RTL, the ``isa`` run of the sign-off bench check measured 6 and 13 cycles for the
-loads, 1 and 7 for the stores, 78 for the pass behind a pass, and 1, 2 and 0 for the
+loads, 1 and 7 for the stores, 78 for the ``src`` 1 pass behind a pass, and 1, 2 and 0 for the
 start cycle. Its ``workload`` run gave ``mvm_cycles`` 79.89, and its ``review`` run 79.50
 and 79.75 cycles for cores 0 and 1.
 
@@ -1297,8 +1311,9 @@ largest parts are the two input registers (2,048 flip-flops), the accumulators a
 result buffers (4,608), the ADC FIFOs (about 1,040), the send staging buffers (1,024),
 the receive buffer's pointers and free list (about 1,000) and the vector lanes.
 
-``LANES`` is the sizing parameter. It accepts 1 to 4 and is planned at 2, and one lane
-cannot meet the rate, because its vector pass alone takes about 140 cycles. The first
+``LANES`` is the sizing parameter. It accepts 1 to 4 and is planned at 2. Only two lanes
+meet the rate (see `Workload loop`_): one lane's vector pass alone takes about 140 cycles,
+and with four lanes the loop takes about 100. The first
 synthesis of the whole tile, at commit 7404c8c with ``LANES`` at 2, gave 87,002 cells
 and 17,103 flip-flops, and the RTL at commit c530631 gives 95,952 cells and 19,553
 flip-flops (the flow's run records). Four lanes add about 6,500 cells a core, so
