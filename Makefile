@@ -9,10 +9,10 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 
 all: eco views
 
-# The test command: function checks, the flow through global placement, and the
-# early sign-off of the placed database
-test: test-cases test-function test-flow test-early
-	@echo "test: 4 passed, 0 failed"
+# The test command: function checks, the reset edges, the flow through global placement,
+# and the early sign-off of the placed database
+test: test-cases test-resets test-function test-flow test-early
+	@echo "test: 5 passed, 0 failed"
 
 # Lint the RTL with local models of the kit cells
 lint:
@@ -46,6 +46,11 @@ test-flow:
 # Constraints and taps of the placed database in every mode and corner
 test-early: test-flow $(SRAM_SIGNOFF_LIBS)
 	$(SIGNOFF) run $(CONFIG) --early build/flow/global_place/huasco_tile.odb --out build/signoff/early -j 8
+
+# Every reset that the logic sees changes only at an edge of its clock in func mode
+.PHONY: test-resets
+test-resets:
+	bash scripts/checks/reset_edges.sh
 
 # Rebuild the tile through the ECO to GDS, then run the whole sign-off beside the views and the project's
 # own checks. Every part runs even when another fails, and the summary names each failure.
