@@ -100,7 +100,10 @@ set reset_inputs [get_ports {rst_n rst_adc0_n rst_adc1_n}]
 
 # The resets are asynchronous at the pins, and two-stage synchronizers take both their
 # assertion and their release, so the pins reach only the first stages and the test-mode
-# bypass. Those paths are bounded by one core clock period.
+# bypass. Those paths are bounded by one core clock period. The input delay only gives
+# the pins an arrival, without which the first stages' D pins stay untimed, and the
+# maximum delay replaces the clock's requirement on every path from them.
+set_input_delay 0 -clock clk $reset_inputs
 set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs
 # The synchronizers sample the pins at any time, so the reset pins have no hold check.
 set_false_path -hold -from $reset_inputs

@@ -175,6 +175,10 @@ reset ends, so a packet or DAC stream in progress is cut there. ADC beats are dr
 while either of the two resets of their core is in effect. A core whose array reset is
 still asserted when ``rst_n`` ends shows error code 3, and a start clears it.
 
+At power-up, the synchronizers start in an unknown state, so hold all three reset pins
+low with the clocks running. The outputs are undefined until edge 4 of ``clk`` counted
+from power-up, and follow the rules above from then on.
+
 After ``rst_n`` ends, each bank clears all 64 rows of its attribute memory, which takes
 64 cycles, so every shared-memory word is invalid with count 0. The bank grants no
 request until the clear has finished. Requests made during the clear wait and are not
