@@ -88,7 +88,8 @@
       "+test=review",
       "+test=review2",
       "+test=buffer",
-      "+test=random"
+      "+test=random",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -286,21 +286,26 @@ Reset cases
 The requirements ask for each of the three resets to be tested alone, in mid-traffic,
 and with an access in the first cycle after it ends. Alone means here that the pin is
 asserted while the other two stay high. The bench holds a pin low for 6 cycles of its
-clock. While ``rst_n`` is low it drives random flits on ``net_rx_*`` and random beats on
-both ADC ports, and from the third cycle of the reset it fails the run if
-``net_tx_valid``, ``net_rx_credit`` or a DAC valid is high. While an array reset is low
-it drives random beats on that array's port. After the release the credits, the status
-replies and every later packet and DAC input are compared with the reference model.
+clock. It counts the ``clk`` edges after ``rst_n`` falls from 1, as Huasco tile
+interface, Clocks and resets does, and drives random flits on ``net_rx_*`` from edge 3
+for as long as the pin is low. It fails the run if ``net_tx_valid``, ``net_tx_head``,
+``net_tx_class``, ``net_rx_credit`` or a DAC valid is high at any edge from edge 4 to the
+third edge after the pin rises, the last one before the logic that left reset at the
+second can change them. While ``rst_n`` is low it also drives random beats on both ADC
+ports, and while an array reset is low it drives random beats on that array's port.
+After the release the credits, the status replies and every later packet and DAC input
+are compared with the reference model.
 
 A beat that an array sends in its first array cycle after a release reaches the tile's
 port register less than two array cycles after the pin rises. The logic behind the port
-leaves reset only 2 to 3 cycles after the pin rises (Huasco tile interface, Clocks and
-resets), so the bench expects the beat to be dropped without a stray count. The count is
-compared where the array is idle at the reset. Where the array is still returning the
-beats of an interrupted MVM, the bench's array goes on with them after the release, and
-the count is left open. The specification does not say whether a start packet that is
-decoded while the core side is still in reset takes effect, so the runs send a start
-packet no earlier than the fourth cycle after an array reset is released.
+leaves reset only at the second edge of its clock after the pin rises (Huasco tile
+interface, Clocks and resets), so the bench expects the beat to be dropped without a
+stray count. The count is compared where the array is idle at the reset. Where the array
+is still returning the beats of an interrupted MVM, the bench's array goes on with them
+after the release, and the count is left open. The specification does not say whether a
+start packet that is decoded while the core side is still in reset takes effect, so the
+runs send a start packet no earlier than the fourth cycle after an array reset is
+released.
 
 The cores are stopped after ``rst_n``, and a flit can arrive only against the tile's
 first credit, so no shared-memory request can be made in the first cycle after the

@@ -140,9 +140,10 @@ class Case:
         b = first | (last << 8) | (less[0] << 16) | (less[1] << 24)
         self.record(OP_SPAN, a=core, b=b, d=(low & 0xFFFFFFFF) | ((high & 0xFFFFFFFF) << 32))
 
-    def shift_chains(self, cycles, capture=0):
+    def shift_chains(self, cycles, capture=0, slow=False):
+        """Shift, then reset every domain; slow runs every clock at 10 ns while shifting."""
         assert not self.pending
-        self.record(OP_SHIFT, a=capture, b=cycles)
+        self.record(OP_SHIFT, a=capture | (int(slow) << 16), b=cycles)
 
     # Link input, held until go() so that expectations come first
 
@@ -1042,6 +1043,24 @@ def reset_core(weights):
     case.settle()
     case.status()
 
+    # Reset inside a DAC stream of core 1 while core 0 echoes packets, so that dac1_valid,
+    # net_tx_valid and net_rx_credit are active up to the reset and must fall at its stated edge
+    case.info("rst_n during transfers")
+    case.load_program(0, echo(3, 0x300, 8, 0x37, 7, 40, base=200), address=200)
+    case.load_program(1, [alui(9, 1, 0, 4), mvm(), alui(1, 1, 1, 1), branch(1, 1, 0, 201), halt()], address=200)
+    case.settle()
+    for _ in range(40):
+        case.data_packet(3, random_words(rng, 8))
+    case.start(0, 200)
+    case.start(1, 200)
+    case.go(optional=True)
+    case.mark()
+    case.wait_event(EVENT_DAC_FIRST, 3, core=1)
+    case.wait(2)
+    case.core_reset()
+    case.drop_optional()
+    case.tile.forget(result={1: True})
+
     # Shift while both cores stream to their arrays and send; every domain is reset after it
     case.info("shift during traffic")
     case.load_program(0, mvm_program(case, 0, 0, 0x000, 0x35, 5, hm.ACT_RELU, 7, 6))
@@ -1480,6 +1499,49 @@ def review2(weights):
     return case
 
 
+def shift(weights):
+    case = start_case("shift", weights, SEED + 12, 0x2B)
+
+    # Both cores in the loop, with 16-word loads waiting behind vector results. Core 1
+    # starts 20 cycles ahead, so that the shift finds words waiting in the return queues of
+    # both cores.
+    mvms = 12
+    streams = loop_programs(case, mvms)
+    case.info("programs loaded")
+    case.settle()
+    send_loop_inputs(case, streams, mvms)
+    case.start(1)
+    case.go(optional=True)
+    case.wait(20)
+    case.start(0)
+    case.info("loops running")
+    case.go(optional=True)
+    case.mark()
+    case.wait_event(EVENT_DAC_FIRST, 4, core=0)
+    case.wait(10)
+    case.shift_chains(64, slow=True)
+    case.drop_optional()
+
+    # Shift leaves every register and memory arbitrary, and the reset defines the rest
+    case.tile.power_up()
+    case.tile.forget(smem=range(hm.SMEM_WORDS), rf={0: range(64), 1: range(64)},
+                     xreg={0: True, 1: True}, result={0: True, 1: True})
+
+    # The tile after the return: a status reply, then a program on each core
+    case.info("after shift")
+    case.status_request(0x45, {"pc0": 0, "pc1": 0})
+    case.settle()
+    case.set_tile_id(0x2B)
+    case.settle()
+    case.load_program(0, mvm_program(case, 0, 0, 0x000, 0x37, 1, hm.ACT_TANH, 7, 2))
+    case.load_program(1, mvm_program(case, 1, 1, 0x100, 0x38, 2, hm.ACT_RELU, 7, 2))
+    case.start(0)
+    case.start(1)
+    case.settle()
+    case.status()
+    case.end()
+    return case
+
 
 def random_program(case, core, size, count):
     """Random code for one core, in its own region of shared memory and its own FIFO IDs.
@@ -1612,7 +1674,7 @@ def main():
 
 
 RUNS = [workload, isa, network, collisions, reset_core, reset_array, array_errors, review, review2, buffer,
-        random_code]
+        random_code, shift]
 
 if __name__ == "__main__":
     main()

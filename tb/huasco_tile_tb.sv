@@ -53,9 +53,13 @@ module huasco_tile_tb;
   // first beat within 4 array cycles of the second DAC beat at the pins
   localparam int ARRAY_LATENCY = 2;
 
-  // Clocks
+  // Clocks, with the functional periods kept for the return from shift mode
+  localparam real SHIFT_PERIOD_NS = 10.0;
+
   real period_ns;
   real adc_period_ns [2];
+  real functional_period_ns;
+  real functional_adc_period_ns [2];
 
   logic clk;
   logic adc0_clk;
@@ -66,6 +70,8 @@ module huasco_tile_tb;
     adc_period_ns[0] = 2.500;
     adc_period_ns[1] = 2.490;
     void'($value$plusargs("period_ns=%f", period_ns));
+    functional_period_ns = period_ns;
+    functional_adc_period_ns = adc_period_ns;
     clk = 1'b0;
     /* verilator lint_off ZERODLY */
     forever #(period_ns * 0.5 * 1ns) clk = ~clk;
@@ -188,7 +194,8 @@ module huasco_tile_tb;
     end
   endtask
 
-  // Reset state seen by the checkers: cycles since each pin fell or rose
+  // Reset state seen by the checkers: cycles since each pin fell or rose. A checker at an
+  // edge reads the counts as they were before that edge, so rst_n_edge() adds 1.
   int core_low;
   int core_high;
   int array_high [2];
@@ -204,10 +211,7 @@ module huasco_tile_tb;
     array_high[1] <= rst_adc1_n ? array_high[1] + 1 : 0;
   end
 
-  // Cycles since test_mode and scan_en were last seen high. After a shift the outputs hold
-  // chain data until a reset has acted, so reset and idle checks wait for SETTLE_CYCLES.
-  localparam int SETTLE_CYCLES = 3;
-
+  // Cycles since test_mode and scan_en were last seen high
   int  functional_cycles;
   bit  testing;
 
@@ -215,6 +219,102 @@ module huasco_tile_tb;
 
   always @(posedge clk)
     functional_cycles <= testing ? 0 : functional_cycles + 1;
+
+  // Edges of rst_n, numbered from 1 at the first clk edge after the pin changes. The
+  // synchronizer puts the logic in reset just after edge 2, so the link input register
+  // refuses flits from edge 3 and the output registers, cleared at edge 3, read as reset
+  // from edge 4. The logic leaves reset just after edge 2 of the release, and the outputs
+  // keep their reset values through edge 3 of it.
+  localparam int RESET_INPUT_EDGE   = 3;
+  localparam int RESET_OUTPUT_EDGE  = 4;
+  localparam int RELEASE_QUIET_EDGE = 3;
+
+  // After a shift the outputs can show chain data until the first edge with scan_en low
+  // loads the reset into the scan flip-flops, so they read as reset from edge 2 after the
+  // test controls fall.
+  localparam int TEST_SETTLE_EDGE = 2;
+
+  function automatic int rst_n_edge();
+    return rst_n ? core_high + 1 : core_low + 1;
+  endfunction
+
+  function automatic bit settled();
+    return !testing && functional_cycles + 1 >= TEST_SETTLE_EDGE;
+  endfunction
+
+  // Set once the outputs have been judged in reset; cleared by test mode
+  bit rst_n_acted;
+
+  function automatic bit outputs_in_reset();
+    if (!settled())
+      return 1'b0;
+    if (!rst_n)
+      return rst_n_edge() >= RESET_OUTPUT_EDGE;
+    return rst_n_acted && rst_n_edge() <= RELEASE_QUIET_EDGE;
+  endfunction
+
+  always @(posedge clk)
+    if (testing)
+      rst_n_acted <= 1'b0;
+    else if (!rst_n && outputs_in_reset())
+      rst_n_acted <= 1'b1;
+
+  // Transfer outputs at their reset values from edge 4 of rst_n to edge 3 of its release
+  bit tx_idle_reported;
+
+  always @(posedge clk)
+    if (outputs_in_reset()) begin
+      string when;
+      if (rst_n)
+        when = $sformatf("edge %0d of the release of rst_n", rst_n_edge());
+      else
+        when = $sformatf("edge %0d of rst_n", rst_n_edge());
+      if (net_tx_valid)
+        fail($sformatf("net_tx_valid high at %s", when));
+      if ((net_tx_head || net_tx_class) && !tx_idle_reported) begin
+        tx_idle_reported = 1'b1;
+        fail($sformatf("net_tx_head %0b and net_tx_class %0b at %s", net_tx_head, net_tx_class, when));
+      end
+      if (net_rx_credit != 2'b00)
+        fail($sformatf("net_rx_credit %02b at %s", net_rx_credit, when));
+      if (dac0_valid)
+        fail($sformatf("dac0_valid high at %s", when));
+      if (dac1_valid)
+        fail($sformatf("dac1_valid high at %s", when));
+    end
+
+  // Report the last edge of each rst_n with a transfer output active and the first edge
+  // of its release with one active
+  int  active_last_low;
+  bit  active_reported;
+  bit  outputs_active;
+
+  assign outputs_active = net_tx_valid || net_tx_head || net_tx_class || net_rx_credit != 2'b00
+                       || dac0_valid || dac1_valid;
+
+  always @(posedge clk)
+    if (!settled()) begin
+      active_last_low = 0;
+      active_reported = 1'b1;
+    end else if (!rst_n) begin
+      if (outputs_active)
+        active_last_low = rst_n_edge();
+      active_reported = 1'b0;
+    end else if (!active_reported && (outputs_active || rst_n_edge() == 16)) begin
+      string in_reset;
+      string released;
+      active_reported = 1'b1;
+      if (active_last_low > 0)
+        in_reset = $sformatf("last active at edge %0d of the reset", active_last_low);
+      else
+        in_reset = "not active during the reset";
+      if (outputs_active)
+        released = $sformatf("first active at edge %0d of the release", rst_n_edge());
+      else
+        released = "not active in the first 16 edges of the release";
+      $display("[cycle %0d] rst_n: transfer outputs %s, %s", cycle, in_reset, released);
+      active_last_low = 0;
+    end
 
   // Drive a pattern on scan_in, which only a netlist with chains shifts
   always @(posedge clk)
@@ -229,19 +329,27 @@ module huasco_tile_tb;
       fail($sformatf("scan_out is %04h with test_mode low", scan_out));
     end
 
-  // Check that no transfer starts while the chains shift
+  // Check that no transfer starts while the chains shift, at both clk edges
   int shift_cycles;
   bit shift_reported;
+
+  function automatic void check_shift_outputs(string when);
+    if ((net_tx_valid || net_rx_credit != 2'b00 || dac0_valid || dac1_valid) && !shift_reported) begin
+      shift_reported = 1'b1;
+      fail($sformatf("scan_en is high %s with net_tx_valid %0b, net_rx_credit %02b, dac0_valid %0b, dac1_valid %0b",
+                     when, net_tx_valid, net_rx_credit, dac0_valid, dac1_valid));
+    end
+  endfunction
 
   always @(posedge clk)
     if (scan_en) begin
       shift_cycles++;
-      if ((net_tx_valid || net_rx_credit != 2'b00 || dac0_valid || dac1_valid) && !shift_reported) begin
-        shift_reported = 1'b1;
-        fail($sformatf("scan_en is high with net_tx_valid %0b, net_rx_credit %02b, dac0_valid %0b, dac1_valid %0b",
-                       net_tx_valid, net_rx_credit, dac0_valid, dac1_valid));
-      end
+      check_shift_outputs("at a rising clk edge");
     end
+
+  always @(negedge clk)
+    if (scan_en)
+      check_shift_outputs("at a falling clk edge");
 
   // A core's DAC stream may be cut from its reset until shortly after it ends
   function automatic bit near_reset(int core);
@@ -433,9 +541,6 @@ module huasco_tile_tb;
     grant_pending = 1'b1;
   endfunction
 
-  // Set once an idle head or class has been reported
-  bit tx_idle_reported;
-
   always @(posedge clk) begin
     logic [129:0] entry;
     bit           sent;
@@ -444,25 +549,13 @@ module huasco_tile_tb;
       partner_reset();
       first_flit_pending = 1'b1;
 
-      // Drive random flits, which the tile must ignore while in reset
+      // Random flits, which the tile must ignore, on every edge from edge 3 of the reset
       junk_flit = {junk_flit[126:0], junk_flit[127] ^ junk_flit[90] ^ junk_flit[3]};
-      net_rx_valid <= 1'b1;
+      net_rx_valid <= rst_n_edge() + 1 >= RESET_INPUT_EDGE;
       net_rx_head <= junk_flit[5];
       net_rx_class <= junk_flit[9];
       net_rx_flit <= junk_flit;
       net_tx_credit <= 2'b00;
-
-      // Nothing may leave the tile while it is in reset
-      if (core_low >= 3 && functional_cycles >= SETTLE_CYCLES) begin
-        if (net_tx_valid)
-          fail("net_tx_valid during rst_n");
-        if ((net_tx_head || net_tx_class) && !tx_idle_reported) begin
-          tx_idle_reported = 1'b1;
-          fail("net_tx_head or net_tx_class high during rst_n");
-        end
-        if (net_rx_credit != 2'b00)
-          fail("net_rx_credit during rst_n");
-      end
     end else if (testing) begin
 
       // Hold the link idle in test mode; a reset follows before functional use
@@ -690,8 +783,8 @@ module huasco_tile_tb;
       return;
     end
 
-    // Check that idle DAC lines are 0, in reset and between streams
-    if (!rst_n && core_low >= 2 && functional_cycles >= SETTLE_CYCLES - 1)
+    // Check that idle DAC lines are 0 once a reset has acted, in reset and between streams
+    if (outputs_in_reset())
       dac_reset_seen = 1'b1;
     if (dac_reset_seen && !valid && (first || data != '0) && !dac_idle_reported[core]) begin
       dac_idle_reported[core] = 1'b1;
@@ -699,10 +792,8 @@ module huasco_tile_tb;
                      core, data));
     end
 
-    // Ignore the port until the tile has left rst_n
-    if (!rst_n || core_high < 3) begin
-      if (valid && core_low >= 3 && functional_cycles >= SETTLE_CYCLES)
-        fail($sformatf("dac%0d_valid during rst_n", core));
+    // Leave the stream to the reset checks until the tile has left rst_n
+    if (!rst_n || rst_n_edge() <= RELEASE_QUIET_EDGE) begin
       dac_open[core] = 1'b0;
       return;
     end
@@ -939,13 +1030,27 @@ module huasco_tile_tb;
     end
   endtask
 
-  // Shift the chains, with one capture cycle if asked, then return to functional mode
-  // as the specification orders it: resets asserted, test controls cleared, resets released
-  task automatic shift_chains(int cycles, int capture);
-    $display("[cycle %0d] shift mode for %0d cycles with the resets high", cycle, cycles);
+  task automatic set_clock_periods(real core_ns, real array0_ns, real array1_ns);
+    period_ns = core_ns;
+    adc_period_ns[0] = array0_ns;
+    adc_period_ns[1] = array1_ns;
+  endtask
+
+  // Shift the chains, with one capture cycle if asked and every clock at 10 ns if asked,
+  // then return to functional mode as the specification orders it: resets asserted, test
+  // controls cleared, functional clocks, resets released
+  task automatic shift_chains(int cycles, int capture, bit slow);
+    if (slow)
+      $display("[cycle %0d] shift mode for %0d cycles with the resets high, every clock at 10 ns", cycle, cycles);
+    else
+      $display("[cycle %0d] shift mode for %0d cycles with the resets high", cycle, cycles);
     #(0.3ns);
     test_mode = 1'b1;
     scan_en = 1'b1;
+    #(0.1ns);
+    check_shift_outputs("just after it rose");
+    if (slow)
+      set_clock_periods(SHIFT_PERIOD_NS, SHIFT_PERIOD_NS, SHIFT_PERIOD_NS);
     for (int k = 0; k < cycles; k++) begin
       @(posedge clk);
       if (capture > 0 && k == capture) begin
@@ -957,20 +1062,32 @@ module huasco_tile_tb;
         scan_en = 1'b1;
       end
     end
+
+    // The synchronizers sample the pins in every mode, so each must see its pin low at two
+    // edges of its clock before test_mode falls and they take over the resets again
     #(0.3ns);
     rst_n = 1'b0;
     rst_adc0_n = 1'b0;
     rst_adc1_n = 1'b0;
-    repeat (2) @(posedge clk);
+    $display("[cycle %0d] resets asserted in shift mode", cycle);
+    fork
+      repeat (2) @(posedge clk);
+      repeat (2) @(posedge adc0_clk);
+      repeat (2) @(posedge adc1_clk);
+    join
+    @(posedge clk);
     #(0.3ns);
     scan_en = 1'b0;
     test_mode = 1'b0;
+    if (slow)
+      set_clock_periods(functional_period_ns, functional_adc_period_ns[0], functional_adc_period_ns[1]);
     $display("[cycle %0d] functional mode, resets asserted", cycle);
     repeat (12) @(posedge clk);
     #(0.4ns);
     rst_n = 1'b1;
     rst_adc0_n = 1'b1;
     rst_adc1_n = 1'b1;
+    $display("[cycle %0d] resets released", cycle);
   endtask
 
   // Check the difference of two spans between MVM starts of one core, counted from the
@@ -1145,7 +1262,7 @@ module huasco_tile_tb;
         OP_SPAN:
           span(a, b, d);
         OP_SHIFT:
-          shift_chains(int'(b), int'(a));
+          shift_chains(int'(b), int'(a[15:0]), a[16]);
         OP_DROP_OPTIONAL:
           drop_optional();
         OP_END:
@@ -1173,6 +1290,10 @@ module huasco_tile_tb;
     finished = 1'b0;
     scan_reported = 1'b0;
     shift_reported = 1'b0;
+    tx_idle_reported = 1'b0;
+    rst_n_acted = 1'b0;
+    active_last_low = 0;
+    active_reported = 1'b1;
     shift_cycles = 0;
     functional_cycles = 0;
     scan_in = 16'hACE1;
