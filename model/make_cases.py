@@ -1044,8 +1044,27 @@ def reset_core(weights):
     case.status()
 
     # Reset inside a DAC stream of core 1 while core 0 echoes packets, so that dac1_valid,
-    # net_tx_valid and net_rx_credit are active up to the reset and must fall at its stated edge
+    # net_tx_valid and net_rx_credit are active up to the reset and must fall at its stated
+    # edge. At this point the array side of core 1's FIFO enters reset late in the pulse, and
+    # its cleared write pointer reaches the core side after the core side's own release.
     case.info("rst_n during transfers")
+    case.load_program(0, echo(3, 0x300, 8, 0x37, 7, 40, base=200), address=200)
+    case.load_program(1, [alui(9, 1, 0, 4), mvm(), alui(1, 1, 1, 1), branch(1, 1, 0, 201), halt()], address=200)
+    case.settle()
+    for _ in range(40):
+        case.data_packet(3, random_words(rng, 8))
+    case.start(0, 200)
+    case.start(1, 200)
+    case.go(optional=True)
+    case.mark()
+    case.wait_event(EVENT_DAC_FIRST, 2, core=1)
+    case.wait(3)
+    case.core_reset()
+    case.drop_optional()
+    case.tile.forget(result={1: True})
+
+    # The same at another point of the stream
+    case.info("rst_n during transfers, later in the stream")
     case.load_program(0, echo(3, 0x300, 8, 0x37, 7, 40, base=200), address=200)
     case.load_program(1, [alui(9, 1, 0, 4), mvm(), alui(1, 1, 1, 1), branch(1, 1, 0, 201), halt()], address=200)
     case.settle()

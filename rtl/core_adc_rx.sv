@@ -43,6 +43,10 @@ module core_adc_rx (
   logic [2:0]   write_pointer_sync_binary;
   logic         pop;
   logic [2:0]   read_pointer_next;
+  logic         array_side_running;
+  logic         array_reset_seen;
+  logic         held;
+  logic         core_side_rst_n;
 
   // Capture the pins
   always_ff @(posedge adc_clk) begin
@@ -118,8 +122,39 @@ module core_adc_rx (
     .sync_out (write_pointer_sync)
   );
 
+  // Hold the core side until the array side has been in reset and left it
+  // The array side enters reset up to two array cycles after the core side, and a short
+  // reset can end on the core side before that. A core side that stopped following the
+  // write pointer then would keep the pointer from before the array side cleared it.
+  huasco_sync #(
+    .WIDTH (1)
+  ) u_array_reset_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (adc_rst_n),
+    .sync_out (array_side_running)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b1;
+    end else if (array_reset_seen && array_side_running) begin
+      held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!array_side_running) begin
+      array_reset_seen <= 1'b1;
+    end else if (!held) begin
+      array_reset_seen <= 1'b0;
+    end
+  end
+
+  assign core_side_rst_n = rst_n && !held;
+
   // Show the oldest beat, and none while in reset
-  assign beat_valid = rst_n && read_pointer_gray != write_pointer_sync;
+  assign beat_valid = core_side_rst_n && read_pointer_gray != write_pointer_sync;
   assign beat_first = entry_first[read_pointer[1:0]];
   assign beat_code  = entry_code[read_pointer[1:0]];
 
@@ -135,7 +170,7 @@ module core_adc_rx (
                                       ^write_pointer_sync[2:0]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_side_rst_n) begin
       read_pointer      <= write_pointer_sync_binary;
       read_pointer_gray <= write_pointer_sync;
     end else if (pop) begin
