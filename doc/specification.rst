@@ -481,7 +481,10 @@ reset that feeds logic changes only at an edge of that logic's clock, and all th
 flip-flops of a domain enter and leave reset at the same edge. ``rst_adc0_n`` and ``rst_adc1_n`` each have a
 synchronizer on ``clk`` for the core side and one on their array clock for the FIFO
 write side. The write-side synchronizer is also driven by ``rst_n``, so an ADC FIFO is
-cleared on both sides while either of its domains is in reset.
+cleared on both sides while either of its domains is in reset. The write side enters
+reset up to two array cycles after the core side, so the core side of the FIFO stays in
+reset until a synchronizer on ``clk`` has shown the write side in reset and out of it
+again. Only then does its read pointer stop following the cleared write pointer.
 
 A reset of the core clock domain alone (``rst_n``) resets the whole tile except the
 array clock domains, whose FIFOs are cleared. Both cores are stopped at PC 0. The network
