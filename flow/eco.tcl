@@ -231,15 +231,20 @@ proc eco_slew_pins {} {
   }
   lsort -unique $pins
 }
+# The rounds size with 10 ps of margin under the 320 ps limit. Sign-off's extraction read
+# two clock-gate SE pins on test_mode at 320.8 ps where this session had them under the
+# limit (runs/release_1_2.rst).
+set_max_transition 310 [current_design]
 for {set round 1} {$round <= 4} {incr round} {
   set slew_pins [eco_slew_pins]
   set sized 0
   dict for {name pin} [eco_drivers $slew_pins] {
     incr sized [eco_size_up $name "for the slew at $pin"]
   }
-  puts "eco: slew round $round, [llength $slew_pins] pins over their limit, $sized drivers sized up"
+  puts "eco: slew round $round, [llength $slew_pins] pins over 310 ps, $sized drivers sized up"
   if {!$sized} break
 }
+set_max_transition 320 [current_design]
 # Setup is repaired with a margin of 10 ps: the route and extraction after the ECO took
 # one endpoint that this session had repaired to -0.8 ps at sign-off (runs/routed_balance.rst).
 serial repair_timing -setup -setup_margin 10 -verbose
