@@ -19,3 +19,4 @@ release_1_0,release 1.0 (clean clone at 0e50ad7; one make signoff from an empty 
 eco_dc_gates,release run final database; ECO with the DC clock gates allowed (after release 1.0),ECO (routed; probe of one stage with sign-off clocks slack electrical drc lvs routing),+8.2 (SS extracted),0.0,771.4,+2.0 (FF extracted),not run (release run's global route),0 (ECO detailed route),not read,eco_dc_gates.rst
 routed_balance,clean clone at ba1ba57 fast-forwarded before the ECO to 9b6354b and then a7d4683 (not released),ECO (routed; whole sign-off run),-0.8 (SS extracted),-0.8,770.5,+3.6 (FF extracted),0 (global route),0 (ECO detailed route),not read,routed_balance.rst
 release_1_1,clean clone of df6da05 (release 1.1),ECO (routed; whole sign-off run; SIGNOFF PASS),+20.6 (SS extracted),0.0,769.1,+1.75 (FF extracted),0 (global route),0 (ECO detailed route),15547 (sign-off cell area),release_1_1.rst
+release_1_2,clone of bc6e787 (release 1.2) on the first build's stages to the final stage,ECO (routed; whole sign-off run; SIGNOFF FAIL on electrical),+12.8 (SS extracted),0.0,833.1,+0.59 (FF extracted),0 (global route),0 (ECO detailed route),15612 (sign-off cell area),release_1_2.rst
