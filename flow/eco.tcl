@@ -214,7 +214,9 @@ if {[info exists ::env(ECO_CLOCK_ROUNDS)]} {
 } else {
   eco_balance_clock $clock_eco_insertion $clock_eco_skew 72.0
 }
-serial repair_design -slew_margin 10
+# repair_design aims 20% under each slew limit. At 10% it left a test_mode net at 283 ps
+# that the full reroute below took to 320.8 ps at sign-off (runs/release_1_2.rst).
+serial repair_design -slew_margin 20
 
 # repair_design left load pins over their limit on long nets whose driver passed: two
 # pins of one net on the spoke tree, where one size up cleared both (runs/spokes_whole.rst),
