@@ -413,6 +413,53 @@ release 1.0 at 0e50ad7, whose bench holds these cases.
      - fail before the RTL change, on the stopped-core reply of the same run; pass after it
      - pass, also on the final netlist
 
+The rows below come from ``signoff run signoff/huasco_tile.toml --only
+lock,design,bench,coverage,mutants`` (build/signoff/function) at d8fa9b0, and from ``make
+test-resets``, the project's own reset edge bench, at 5989d03. The column Release run
+gives the sign-off checks ``bench`` and ``gatesim`` of the release run of release 1.2
+(run record "Release 1.2 runs: the synchronized reset assertion").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 40 16 8 8
+
+   * - Case
+     - Run
+     - Stimulus and checks
+     - Coverage
+     - Result
+     - Release run
+   * - ``rst_n`` inside a transfer
+     - ``reset_core`` (rst_n during transfers, twice)
+     - ``rst_n`` falls 2 and then 3 cycles into a DAC stream of core 1 while core 0
+       echoes packets, so that ``dac1_valid``, ``net_tx_valid`` and ``net_rx_credit``
+       are high up to the reset. Every reset of every run checks these outputs, the
+       header fields and ``dac0_valid`` low at every edge from edge 4 after the fall to
+       edge 3 after the rise, and drives random flits from edge 3.
+     - covered
+     - fail with the synchronizer one edge late (outputs high at edge 4) and with the
+       ADC FIFO before its core-side hold (``no_beat_lost`` in the first transfer
+       reset); pass at d8fa9b0
+     - pass, also on the final netlist
+   * - Shift with loads in flight
+     - ``shift``
+     - Both cores run the workload loop with words of 16-word loads waiting in their
+       return queues when ``test_mode`` and ``scan_en`` rise between two edges. Every
+       clock runs at 10 ns for 64 shift cycles with the assertions on, the transfer
+       outputs are checked low, and every domain is reset before ``test_mode`` falls.
+       A status reply and a program on each core are then compared with the model.
+     - covered
+     - fail on dc49a0d (``no_beat_lost`` in shift), pass at d8fa9b0
+     - pass, also on the final netlist
+   * - Reset edges
+     - ``make test-resets``
+     - Each reset pin falls and rises 12, 10 and 8 times between clock edges, alone and
+       overlapping, in func mode. Every reset that the logic sees must change only at a
+       rising edge of its own clock and must follow its pin within 3 edges.
+     - the five synchronized resets
+     - fail on dc49a0d (62 assertions off an edge), pass at 5989d03
+     - not part of sign-off
+
 Every run also releases the three resets together at power-up, and ``reset_core``
 asserts all three again after it shifts the chains in mid-traffic. After that second
 release the run checks only that the ports stay quiet during the reset and that the

@@ -7,12 +7,13 @@ macros. You integrate it from its hand-off views alone. The behaviour at the por
 specified in the Huasco tile interface, and the reasons behind the floorplan and the
 budgets are given in the Huasco tile specification.
 
-Every measured figure below names the run that measured it. The views of release 1.1
-are those that its release run built (run record "Release 1.1 run: one make signoff from
-a clean checkout", ``make signoff`` in a clean clone of df6da05), and the figures below
-come from that run unless they name another. The sign-off command passes on that run,
-but the tile is not signed off: its routed clock tree misses the specification's
-insertion delay and skew (section Clocks). Figures of the
+Every measured figure below names the run that measured it. The views of release 1.2
+are those that its release run built (run record "Release 1.2 runs: the synchronized
+reset assertion", section Runs), and the figures below come from that run unless they
+name another. The tile is not signed off. The sign-off command fails on the slew of three
+clock-gate enable pins in ``u_net_rx/u_entry_gate`` (320.8 ps at SS and 323.5 ps at FF
+against 320 ps), and the routed clock tree misses the specification's insertion delay
+and skew (section Clocks). Figures of the
 views' checks that name an earlier database come from the views written from the first
 routed tile (run records "Project checks on bad inputs", section "Hand-off view checks",
 and "Port timing of the timing models").
@@ -59,7 +60,8 @@ from x = 229.77 um to the east edge holds no shape of the tile.
 
 Every signal pin is a rectangle 24 nm wide and 84 nm deep on the die edge. The placer sets the pin
 positions within each edge's range in every run, so take them from the release
-abstract. In the abstract of release 1.1 they lie as follows (pin centres).
+abstract. In the abstract of release 1.1 they lie as follows (pin centres). The pin
+positions of the release 1.2 abstract were not read.
 
 .. list-table:: Pin map of release 1.1
    :header-rows: 1
@@ -140,32 +142,33 @@ insertion delay. The specification limits it to 350 ps and the skew to 80 ps at 
 release run meets both limits after the tree stage but misses both once routed, so
 budget for the routed figures:
 
-.. list-table:: Core clock arrival at SS, release run of release 1.1
+.. list-table:: Core clock arrival at SS, release run of release 1.2
    :header-rows: 1
 
    * - Figure
      - Value
      - Run
    * - insertion delay after the tree stage (own check, estimate)
-     - 308.0 ps
-     - run record "Release 1.1 run: one make signoff from a clean checkout"
+     - 305.9 ps
+     - run record "Release 1.2 runs: the synchronized reset assertion"
    * - skew after the tree stage (own check, latest late less earliest early)
-     - 76.3 ps
+     - 76.7 ps
      - same run
    * - insertion delay and skew, routed and extracted (own check)
-     - 353.2 ps, 105.9 ps
+     - 360.7 ps, 125.1 ps
      - same run
    * - mean arrival at the registers, routed and extracted (sign-off)
-     - 295.1 ps
+     - 301.7 ps
      - same run
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the SS model
-     - 249.6 and 265.3 ps (min, rise and fall), 324.0 and 341.8 ps (max)
+     - 237.1 and 250.0 ps (min, rise and fall), 330.9 and 343.7 ps (max)
      - same run
 
 The model's figures are taken on the routed and extracted tile without OCV, while the
 tree stage's figures rest on placement parasitics. The specification limits the slew at
 every clock pin to 60 ps at TT. In the release run the worst clock pin, a flip-flop of
-core 0's output crossbar, reads 53.1 ps, and none of the 19,553 clock pins is over.
+core 0's load, store and copy engine, reads 58.3 ps, and none of the 19,561 clock pins
+is over.
 Setup and hold at every corner were timed with these slews and pass. The timing models give the insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, and their
 clock-to-output and setup arcs already contain the tree. So you time the tile as a
@@ -202,7 +205,7 @@ Test
 The tile has 16 scan chains: chains 0 to 13 shift on ``clk``, chain 14 on ``adc0_clk``
 and chain 15 on ``adc1_clk``. After the clock tree the restitch stage orders the
 flip-flops of each chain by clock leaf, which changes the lengths of the chains on
-``clk``. Their lengths in the netlist of release 1.1 (``chains.tsv`` of the restitch
+``clk``. Their lengths in the netlist of release 1.2 (``chains.tsv`` of the restitch
 stage of the release run) are:
 
 .. list-table::
@@ -213,16 +216,16 @@ stage of the release run) are:
      - Flip-flops
    * - 0, 1, 2, 3
      - ``clk``
-     - 1,289, 1,312, 1,307, 1,322
+     - 1,290, 1,298, 1,304, 1,310
    * - 4, 5, 6, 7
      - ``clk``
-     - 1,285, 1,318, 1,275, 1,331
+     - 1,282, 1,322, 1,318, 1,300
    * - 8, 9, 10, 11
      - ``clk``
-     - 1,318, 1,308, 1,285, 1,282
+     - 1,312, 1,318, 1,291, 1,293
    * - 12, 13
      - ``clk``
-     - 1,292, 1,305
+     - 1,273, 1,326
    * - 14
      - ``adc0_clk``
      - 657
@@ -231,8 +234,8 @@ stage of the release run) are:
      - 657
 
 Every flip-flop of a chain inverts, so ``scan_out[k]`` gives the bit that entered
-``scan_in[k]`` one chain length earlier, inverted where the length is odd (chains 0, 2,
-4, 6, 7, 10, 13, 14 and 15). The lengths may change from one layout to the next; take
+``scan_in[k]`` one chain length earlier, inverted where the length is odd (chains 10,
+11, 12, 14 and 15). The lengths may change from one layout to the next; take
 them from the netlist that you receive.
 To shift, you set ``test_mode`` and ``scan_en`` to 1 and run every clock at 10 ns from
 its own port. The reset synchronizers and the clock gates are then bypassed. To return
@@ -253,26 +256,26 @@ If your bump array falls differently on the tile, the drop must be measured agai
 
 The drop limit is 3% of 0.63 V at SS, 18.9 mV on each rail. The release run measured
 power on the workload's activity at SS and the static drop with the feed points at the
-bump sites (run record "Release 1.1 run: one make signoff from a clean checkout"):
+bump sites (run record "Release 1.2 runs: the synchronized reset assertion"):
 
-.. list-table:: Power and drop, workload at SS, release run of release 1.1
+.. list-table:: Power and drop, workload at SS, release run of release 1.2
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power (mW)
-     - 27.56
+     - 27.72
    * - clock tree, registers, logic (mW)
-     - 4.15, 6.45, 5.61
+     - 4.23, 6.46, 5.66
    * - SRAMs (mW)
      - 11.36, from the specification's SRAM figures (sign-off reads run-time copies of the
        kit's SRAM views without their own power)
    * - leakage (mW)
      - 0.94
    * - static drop on ``VDD``
-     - 9.21 mV, 1.46%, worst at the receive buffer's SRAM clock buffer on the north edge
+     - 8.94 mV, 1.42%, worst at the receive buffer's SRAM clock buffer on the north edge
    * - static drop on ``VSS``
-     - 6.96 mV, 1.10%, worst at a branch buffer of the clock tree near the centre
+     - 7.18 mV, 1.14%, worst at branch buffer 4 of the clock tree
 
 The first whole run from a clean checkout (run record "Release run from a clean
 checkout") counted the SRAM power twice (62.9 mW, with the kit views' own power) and
@@ -365,8 +368,8 @@ These limits remain, because a Liberty model of this kind cannot represent them:
 The hand-off SDC is for timing the tile's netlist with its SPEF. It loads with the
 netlist and the kit's Liberty alone and sources nothing (``make views-check-sdc``).
 Its port delays count from a reference pin, the register nearest the mean arrival
-of its clock, and its head lists those mean arrivals at SS. In the SDC of release 1.1
-they are 295.1 ps on ``clk``, 218.6 ps on ``adc0_clk`` and 206.9 ps on ``adc1_clk``; for
+of its clock, and its head lists those mean arrivals at SS. In the SDC of release 1.2
+they are 301.7 ps on ``clk``, 217.9 ps on ``adc0_clk`` and 195.3 ps on ``adc1_clk``; for
 the first routed tile, whose tree was an earlier one, they were 463.3, 242.6 and
 214.7 ps.
 

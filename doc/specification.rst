@@ -734,8 +734,8 @@ about 30 ps even lightly loaded, while splitting a run of length L saves 0.19 rc
 (about 6 ps on the 172 um trunk). The tree therefore has no repeater. The spokes cost
 about 36 ps of buffer delay, which the shorter root net pays back only in part, and four
 quadrant buffers in their place would have added one ``BUFx24`` stage (about 45 ps). The
-tree as built in release 1.1, and its figures on routed wire, are given in `As built in
-release 1.1`_; the tile misses both limits there.
+tree as built in release 1.2, and its figures on routed wire, are given in `As built in
+release 1.2`_; the tile misses both limits there.
 
 Workload loop
 -------------
@@ -1141,46 +1141,47 @@ Power for the drop is taken at SS, the corner of the limit, on the final netlist
 extracted parasitics and the activity of the whole workload run (``+test=workload``),
 and the SRAMs add the figures in `IR drop`_.
 
-As built in release 1.1
+As built in release 1.2
 -----------------------
 
 This section gives the floorplan, the grid and the clock tree as the release run of
-release 1.1 built them (run record "Release 1.1 run: one make signoff from a clean
-checkout", ``make signoff`` in a clean clone of df6da05), and derives their sizes and
-margins from that run's figures. Up to the restitch stage that run built the same
-databases as the release run of release 1.0. The sign-off command passes on it, but the
-tile is not signed off: it misses the insertion delay and skew of the core clock.
+release 1.2 built them (run record "Release 1.2 runs: the synchronized reset assertion",
+section Runs), and derives their sizes and margins from that run's figures. The
+floorplan and the grid are those of release 1.1. The tile is not signed off. The
+sign-off command fails on the slew of three clock-gate enable pins, and the routed clock
+tree misses the insertion delay and skew of the core clock.
 
 Floorplan as built
 ~~~~~~~~~~~~~~~~~~
 
 The outline follows `Outline`_ with the cell area of the synthesized netlist in place of
-the estimate. The floorplan stage reads 95,649 instances (95,639 cells by sign-off's
-count, and the ten SRAMs) with 12,811.1 um² of standard cells.
+the estimate. The floorplan stage reads 96,088 instances (96,078 cells by sign-off's
+count, and the ten SRAMs) with 12,840.5 um² of standard cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - standard cells and SRAMs, 12,811.1 + 5,711.6
-     - 18,522.7 um²
-   * - core area at 54%, 18,522.7 / 0.54
-     - 34,301 um²
-   * - height, square root of (34,301 / 1.5)
-     - 151.2 um
+   * - standard cells and SRAMs, 12,840.5 + 5,711.6
+     - 18,552.1 um²
+   * - core area at 54%, 18,552.1 / 0.54
+     - 34,356 um²
+   * - height, square root of (34,356 / 1.5)
+     - 151.3 um
    * - core as built, rounded to whole rows and sites
-     - 227.61 x 151.74 um, 34,537.5 um², 53.63% (limit 54% +- 1)
+     - 227.61 x 151.74 um, 34,537.5 um², 53.72% (limit 54% +- 1)
    * - die, with 2.16 um on every side
      - 231.93 x 156.06 um, 36,195 um²
 
 The SRAMs, pins and regions stand as in `Floorplan`_. The pins lie on the edges that the
-plan gives. The array ports of core 0 span x = 1.9 to 86.2 um and those of core 1
-x = 161.6 to 198.1 um on the south edge, the network ports x = 81.0 to 159.0 um and the
-clock pin x = 211.98 um on the north edge, and the reset, mode and scan ports y = 4.5 to
-82.8 um on the west edge. After the repairs of the global route stage the design area is
-21,369 um² (62% of the core), and sign-off counts 15,547.1 um² of standard cells with
-fill and taps left out.
+plan gives. The pin spans below are those of release 1.1, since the pin positions of
+release 1.2 were not read. The array ports of core 0 span x = 1.9 to 86.2 um and those
+of core 1 x = 161.6 to 198.1 um on the south edge, the network ports x = 81.0 to
+159.0 um and the clock pin x = 211.98 um on the north edge, and the reset, mode and scan
+ports y = 4.5 to 82.8 um on the west edge. After the repairs of the global route stage
+the design area is 21,417 um² (62% of the core), and sign-off counts 15,611.7 um² of
+standard cells with fill and taps left out.
 
 Grid as built
 ~~~~~~~~~~~~~
@@ -1203,7 +1204,7 @@ Grid as built
      - M5 to M6, M5 to M8 in stacks of at most 8 rows, M8 to M9
 
 The supply enters at the 15 bump sites of `Bump sites`_. The release run measured
-27.56 mW at SS on the workload, 43.7 mA for each rail at 0.63 V, or 6.2 mA for each of
+27.72 mW at SS on the workload, 44.0 mA for each rail at 0.63 V, or 6.3 mA for each of
 the 7 ``VDD`` sites and 5.5 mA for each of the 8 ``VSS`` sites on average. The drop
 against the limit of 18.9 mV:
 
@@ -1214,12 +1215,11 @@ against the limit of 18.9 mV:
      - Worst static drop
      - Margin
    * - ``VDD``
-     - 9.21 mV (1.46%), at the receive buffer's SRAM clock buffer on the north edge,
-       35 um north of the last row of sites
-     - 9.69 mV
+     - 8.94 mV (1.42%), at the receive buffer's SRAM clock buffer on the north edge
+     - 9.96 mV
    * - ``VSS``
-     - 6.96 mV (1.10%), at branch buffer 7 near the centre
-     - 11.94 mV
+     - 7.18 mV (1.14%), at branch buffer 4
+     - 11.72 mV
 
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
@@ -1236,32 +1236,33 @@ Clock tree as built
    * - branches
      - 8 ``BUFx24``
    * - leaves
-     - 120, ``BUFx4`` to ``BUFx12f`` after balancing
+     - 122, ``BUFx4`` to ``BUFx16f`` after balancing
    * - clock-gate clones
-     - 822, ``ICGx1`` to ``ICGx5`` (110 ``ICGx5``) and 3 ``ICGx8DC``
+     - 850, ``ICGx1`` to ``ICGx5`` (99 ``ICGx5``) and 7 ``ICGx8DC``
    * - group buffers of the free flip-flops
-     - 233, ``BUFx2`` to ``BUFx10``
+     - 220, ``BUFx2`` to ``BUFx5``
    * - delay buffers ahead of early gates and groups
-     - 435 ``BUFx2``: 224 from the tree stage, 150 from the global route stage and a net
-       61 from the ECO, which added 67 and removed 6
+     - 436 ``BUFx2``: 207 from the tree stage, 235 from the global route stage, less a
+       net 6 from the ECO, which removed 13 and added 7
 
-The tree stage's check on its own estimate reads 308.0 ps of insertion delay and 76.3 ps
-of skew at SS, within 350 and 80 ps, and 50.0 ps of clock-pin slew at TT. After the
+The tree stage's check on its own estimate reads 305.9 ps of insertion delay and 76.7 ps
+of skew at SS, within 350 and 80 ps, and 49.3 ps of clock-pin slew at TT. After the
 global route stage balanced the tree on the route of the whole design, its estimate read
-arrivals of 52.0 ps at the trunk buffer, 112.1 ps at the root, 143.1 to 154.4 ps at the
-spokes, 187.5 to 204.7 ps at the branches, 241.6 to 280.3 ps at the leaves and 293.9 to
-360.8 ps at the gates.
+arrivals of 51.9 ps at the trunk buffer, 112.1 ps at the root, 144.0 to 155.9 ps at the
+spokes, 196.0 to 211.7 ps at the branches, 242.4 to 285.5 ps at the leaves and 276.5 to
+360.0 ps at the gates.
 
-On the routed and extracted tile the same check reads 353.2 ps of insertion delay and
-105.9 ps of skew, 3.2 ps and 25.9 ps over the limits. The late arrivals spread over
-65.8 ps, where `Clock tree stages`_ leaves 51 ps once the derates have taken their 29 ps.
-The latest sink lies behind branch 4, leaf 52 (a ``BUFx5``) and group buffer 131. From
-branch 4's output to leaf 52's output the path reads 109.1 ps, wire and leaf together,
-against 46 ps in the stage table, and from leaf 52's output to the group buffer's output
-58.3 ps against 55 ps. On the flow's extraction after the ECO, the late arrivals behind
-branch 4 reach 353.2 ps, while those of the other seven branches end by 343.7 ps. The
-worst clock-pin slew at TT is 53.1 ps, on a flip-flop of core 0's output crossbar, and no
-clock pin is over 60 ps.
+On the routed and extracted tile the same check reads 360.7 ps of insertion delay and
+125.1 ps of skew, 10.7 ps and 45.1 ps over the limits. The late arrivals spread over
+88.0 ps, where `Clock tree stages`_ leaves 51 ps once the derates have taken their 29 ps.
+The latest sink lies behind branch 2, leaf 28 (a ``BUFx4``) and group buffer 47. From
+branch 2's output to leaf 28's output the path reads 102.3 ps, wire and leaf together,
+against 46 ps in the stage table, and from leaf 28's output to the group buffer's output
+63.7 ps against 55 ps. On the flow's extraction after the ECO, the late arrivals behind
+branch 2 reach 360.7 ps, while those of the other seven branches end by 354.4 ps.
+Branch 7's earliest late arrival, 274.2 ps, sets the other end of the skew. The worst
+clock-pin slew at TT is 58.3 ps, on a flip-flop of core 0's load, store and copy engine
+(``u_mu``), and no clock pin is over 60 ps.
 
 Margins at release
 ~~~~~~~~~~~~~~~~~~
@@ -1274,37 +1275,42 @@ Margins at release
      - Limit
      - Margin
    * - setup on ``clk`` at SS, routed and extracted
-     - +20.6 ps
+     - +12.8 ps
      - 0
-     - 20.6 ps, 1.6% of the period
+     - 12.8 ps, 1.0% of the period
    * - hold at FF
-     - +1.75 ps
+     - +0.59 ps
      - 0
-     - 1.75 ps, beside the 10 ps of hold uncertainty
+     - 0.59 ps, beside the 10 ps of hold uncertainty
    * - setup on ``adc0_clk`` and ``adc1_clk`` at SS
-     - +949.8 and +769.1 ps
+     - +981.0 and +833.1 ps
      - 0
-     - 38% and 31% of the period
+     - 39% and 33% of the period
    * - port registers on ``clk`` from the mean arrival at SS
-     - 30.8 ps
+     - 31.3 ps
      - 62.5 ps
-     - 31.7 ps
-   * - slew at SS
-     - 312.1 ps
+     - 31.2 ps
+   * - slew at SS and FF
+     - 320.8 ps and 323.5 ps, on the enable pins of ``u_icg``, ``u_icg_clone_1`` and
+       ``u_icg_clone_3`` in ``u_net_rx/u_entry_gate``
      - 320 ps
-     - 7.9 ps
+     - missed by 0.8 and 3.5 ps
    * - static drop, worst rail
-     - 1.46%
+     - 1.42%
      - 3%
-     - 1.54 points
+     - 1.58 points
    * - insertion delay and skew at SS, routed
-     - 353.2 and 105.9 ps
+     - 360.7 and 125.1 ps
      - 350 and 80 ps
-     - missed by 3.2 and 25.9 ps
+     - missed by 10.7 and 45.1 ps
    * - clock-pin slew at TT
-     - 53.1 ps
+     - 58.3 ps
      - 60 ps
-     - 6.9 ps
+     - 1.7 ps
+
+The enable pins miss their limit because the ECO's full reroute lengthened their net
+after its slew repair had left the net alone (run record "Release 1.2 runs: the
+synchronized reset assertion", section Electrical miss).
 
 Size
 ----

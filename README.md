@@ -10,7 +10,7 @@ macros, as one flat level.
 
 ![Routed tile](runs/routed.png)
 
-The picture shows the cells of the routed tile of release 1.1 (runs/release_1_1.rst):
+The picture shows the cells of the routed tile of release 1.2 (runs/release_1_2.rst):
 the shared-memory banks face each other in the middle of the south edge with their
 attribute SRAMs above them, the receive-buffer SRAMs stand on the north edge, and each
 core's instruction SRAM and register file stand at its outer edge. runs/clock_tree.png
@@ -21,55 +21,51 @@ northeast corner to the root, and the eight spokes and their branches.
 
 | Release | Commit | Run that made its figures | Verdict |
 |---|---|---|---|
+| 1.2 | the commit whose message begins "Release 1.2:" | `make signoff SIGNOFF_RECORD=--record` in a clone of bc6e787 on the first build's stages up to the final stage, 2026-12-24 07:05 to 08:05 UTC (runs/release_1_2.rst) | SIGNOFF FAIL (`electrical`, 3 pins up to 3.5 ps over the slew limit), and the own routed clock check fails, so not signed off |
 | 1.1 | df6da05, message "ECO: split tie nets by place, ..." | `make signoff SIGNOFF_RECORD=--record` in a clean clone of df6da05, 2026-12-23 16:15 to 19:03 UTC (runs/release_1_1.rst) | SIGNOFF PASS; the own routed clock check fails, so not signed off |
 | 1.0 | 91373a3, message "Release 1.0: README, specification, ..." | `make signoff` in a clean clone of 0e50ad7, 2026-12-23 00:33 to 02:56 UTC (runs/release_1_0.rst) | SIGNOFF FAIL (`clocks`), not signed off |
 | none | a7d4683, an attempt at 1.1 | `make signoff` in a clone of ba1ba57 fast-forwarded before the ECO (runs/routed_balance.rst) | SIGNOFF FAIL (`slack` -0.8 ps, `electrical` 9 pins at FF), so no release |
 | withdrawn | ac7050a, message "Release 1.0: the first make signoff ..." | `make signoff` at c0f3fbe (runs/release.rst) | SIGNOFF FAIL, then OPEN; superseded by 91373a3 and no release |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit df6da05. Its figures come from one `make signoff
-SIGNOFF_RECORD=--record` in a fresh clone of df6da05 with an empty `build/` (16:15 to
-19:03 UTC; runs/release_1_1.rst). The commits after df6da05 add documents, run records,
-runs/signoff.csv, the pictures and a probe of the ECO that runs only when
-`ECO_CLOCK_ROUNDS` is set, so the flow's commands are those of df6da05 unless that is
-set. The hand-off views are the ones that run built.
+Release 1.2 changes the RTL so that every reset reaches the logic in step with its clock
+(Changes in release 1.2), and the tile was synthesized and laid out again. Its figures
+come from one `make signoff SIGNOFF_RECORD=--record` in a clone of bc6e787, 07:05 to
+08:05 UTC, whose build folder held an earlier build's stages up to the final stage; make
+took those as done, since their inputs' content had not changed, and ran the ECO, the
+views, the sign-off command and the own checks (runs/release_1_2.rst). The commits after
+bc6e787 add the crossing fix of 2c47265, which the sign-off configuration of that run
+already had, documents, run records and f0720d1, whose ECO aims 20% under each slew
+limit. The release run did not have f0720d1; its ECO ran only as the probe below. The hand-off views are the ones that run built.
 
-The sign-off command of that run ended `SIGNOFF PASS huasco_tile: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check passed
-except the routed clock check. The release bars, `signoff run signoff/huasco_tile.toml
---release` on the same database, ended `SIGNOFF PASS huasco_tile: 29 passed`.
+The sign-off command ended `SIGNOFF FAIL huasco_tile (not signed off): 27 passed; failed:
+electrical`. **The tile is not signed off.** Both misses stand in signoff/pending:
 
-**The tile is not signed off**, because the project's own check of the core clock on
-the routed and extracted tile still misses:
+| Open miss | Release run | Cause and next step |
+|---|---|---|
+| Slew at three clock-gate SE pins of `u_net_rx/u_entry_gate` on `test_mode`, limit 320 ps | 320.8 ps at SS, 323.5 ps at FF | The net's `BUFx24` driver cannot step, and the ECO's `repair_design` aimed at 288 ps, over the 283 ps that the net read before the ECO's full reroute lengthened it. The head's ECO aims 20% under the limit. Run as a probe on the release run's final database, it buffered the net and the sign-off command ended SIGNOFF PASS, 28 passed, with 307.9 ps at FF (runs/release_1_2.rst, ECO probe); no whole run has it yet. |
+| Core clock insertion and skew at SS (own check, routed and extracted), limits 350 and 80 ps | 360.7 ps and 125.1 ps | The latest sink lies behind branch 2's 102 ps of routed net to leaf 28 and that leaf's 64 ps, above the gates and group buffers that the ECO balances, and the early side cannot be stepped down within the clock-pin slew bound. Best figures remain those of runs/leaf_steps.rst (343.9 ps and 105.4 ps, on release 1.1's database). |
 
-| Open miss | Release run | Best figure | Cause |
-|---|---|---|---|
-| Core clock insertion and skew at SS (own check, routed and extracted), limits 350 and 80 ps | 353.2 ps and 105.9 ps | 343.9 ps of insertion (probe B of runs/leaf_steps.rst, which then missed hold by 9.5 ps) and 105.4 ps of skew (probe A there); 308.0 and 76.3 ps after the tree, on the stage's estimate | The latest sink lies behind branch 4's 109 ps of routed net to leaf 52 and that leaf's 58 ps, above the gates and group buffers that the ECO balances. The earliest sinks cannot be delayed further: most early gates that the ECO steps down are taken back on the clock-pin slew bound, and delay buffers added in the ECO are timed without parasitics until the route. |
-
-Release 1.1 is the fourth attempt on this target (the tree of release 1.0, the spoke
-tree of runs/spokes_whole.rst, the routed balancing of runs/routed_balance.rst, and
-this ECO with the leaf probe), so hand-off goes on from this database. The sign-off
-command's own `clock_skew_ns` on the same database is 59.2 ps; it counts the spread of
-the midpoints between early and late arrival over the flip-flops only, while the
-project's check takes the latest late arrival less the earliest early one over
+The sign-off command's own `clock_skew_ns` on the same database is 78.6 ps. It counts the
+spread of the midpoints between early and late arrival over the flip-flops only, while
+the project's check takes the latest late arrival less the earliest early one over
 flip-flops and SRAM pins (specification, Skew figures).
 
-The build repeats on one machine but not yet across machines. The run's stages up to
-the restitch were byte-identical to those of release 1.0's run and of the two earlier
-builds of the same flow, and two more runs of its global route stage gave its result
-exactly; but the two earlier builds, made on the machine of an earlier session, ended
-that stage with another placement and other repairs (runs/release_1_1.rst, Repeat). The
-sensitive step was not traced, so a rebuild of df6da05 on another machine may give other
-figures from that stage on.
-
-| Figure | Release 1.0 run | Release 1.1 run |
+| Figure | Release 1.1 run | Release 1.2 run |
 |---|---|---|
-| Sign-off verdict | FAIL on `clocks` (clock-pin slew) | PASS |
-| Setup at SS, hold at FF | +7.6 ps, +1.5 ps | +20.6 ps, +1.75 ps |
-| Clock-pin slew at TT | 61.1 ps, 4 pins over | 53.1 ps, none over |
-| Own routed clock check, insertion and skew | 375.0 ps and 130.0 ps | 353.2 ps and 105.9 ps |
-| IR drop, power | 1.53%, 27.52 mW | 1.46%, 27.56 mW |
+| Sign-off verdict | PASS | FAIL on `electrical` |
+| Setup at SS, hold at FF | +20.6 ps, +1.75 ps | +12.8 ps, +0.59 ps |
+| Clock-pin slew at TT | 53.1 ps, none over | 58.3 ps, none over |
+| Own routed clock check, insertion and skew | 353.2 ps and 105.9 ps | 360.7 ps and 125.1 ps |
+| IR drop, power | 1.46%, 27.56 mW | 1.42%, 27.72 mW |
+
+## Release 1.1
+
+Release 1.1 is commit df6da05 (runs/release_1_1.rst). Its sign-off command ended
+`SIGNOFF PASS huasco_tile: 28 passed`, with setup +20.6 ps, hold +1.75 ps at FF and a
+routed clock of 353.2 ps and 105.9 ps, so the own clock check failed. Its RTL lets the
+reset pins clear the synchronizers at once, which release 1.2 corrects.
 
 ## Release 1.0: not signed off
 
@@ -85,38 +81,39 @@ routed clock of 358.9 ps and 117.9 ps. runs/repeat.rst traced that difference to
 
 ## Targets
 
-Figures are from the release 1.1 run (runs/release_1_1.rst), `make signoff
-SIGNOFF_RECORD=--record` in a clean clone of df6da05, unless the row says otherwise.
+Figures are from the release 1.2 run (runs/release_1_2.rst), `make signoff
+SIGNOFF_RECORD=--record` in a clone of bc6e787, unless the row says otherwise.
 
 | Target (the specification's) | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | +20.6 ps | sign-off `slack`, release run, df6da05 |
-| Hold, routed and extracted | slack not negative | +1.75 ps at FF, +13.5 ps at TT, +25.9 ps at SS | sign-off `slack`, release run, df6da05 |
-| Network input delay, from the mean `clk` arrival | 560 ps | worst setup slack +367.2 ps at SS (`u_net_rx/in_flit[87]`) | `make paths` on the release run's database and sign-off parasitics (runs/paths_release_1_1.rst), df6da05 |
-| Network output delay | 560 ps | worst setup slack +231.6 ps at SS (`net_tx_flit[22]`) | same |
-| DAC port output delay | 440 ps | worst setup slack +463.3 ps at SS (`dac1_data[54]`) | same |
-| ADC input delay, from the mean arrival of each array clock | 1.0 ns | worst setup slack +1062.5 ps (`adc0_*`) and +1140.5 ps (`adc1_*`) at SS | same |
-| Array clocks at SS | 2.5 ns | setup +949.8 ps (`adc0_clk`), +769.1 ps (`adc1_clk`) | ECO stage, flow's extraction, release run, df6da05 |
-| Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | sign-off `bench`, release run, df6da05 |
-| Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every bench item passes; 100% of lines and of branches; 100% of mutants and of control mutants | sign-off `bench`, `coverage`, `mutants`, release run, df6da05 |
-| Bench on the netlists | every run passes | pass on the synthesized and on the final netlist | sign-off `gatesim`, release run, df6da05 |
-| Core clock insertion delay at SS | 350 ps | 308.0 ps after the tree (estimate); **353.2 ps routed and extracted, missed** | `make check-clock-tree`, `make check-clock-tree-routed`, release run, df6da05 |
-| Core clock skew at SS (latest late less earliest early) | 80 ps | 76.3 ps after the tree (estimate); **105.9 ps routed and extracted, missed** | same checks |
-| Clock-pin slew at TT | 60 ps | 53.1 ps, no pin over | sign-off `clocks`, release run, df6da05 |
-| Port registers against the mean `clk` arrival | sign-off's bound (62.5 ps) | 30.8 ps at SS | sign-off `clocks`, release run, df6da05 |
-| Slew, capacitance, fanout | the Liberty's and the SDC's | slew 312.1 ps worst at SS against 320 ps, no pin over; capacitance 15.02 fF worst against 23.04 fF; fanout not limited | sign-off `electrical`, release run, df6da05 |
-| Static IR drop per rail | 3% | 1.46% on VDD (9.21 mV), 1.10% on VSS (6.96 mV) | sign-off `ir`, release run, df6da05 |
-| Power at SS on the workload | (reported) | 27.56 mW: clock tree 4.15, registers 6.45, logic 5.61, SRAMs 11.36, of which leakage 0.94 | sign-off `power`, release run, df6da05 |
-| SLVT instances | 0 | 0 at synthesis, placement, clock tree, final stage and ECO | `make check-vt`, release run, df6da05 |
-| Starting utilization | 54% | 53.63% after rounding to whole rows | `make check-utilization`, release run, df6da05 |
-| Standard cells | bar 150,000 (planned size corrected to the count at freeze) | 95,639 at synthesis | sign-off `size`, release run, df6da05 |
-| Die outline | 36,190 to 36,200 um2 | 36,195 um2 (231.93 x 156.06 um) | sign-off `placement`, `goals`, release run, df6da05 |
-| Routing | no violation | 0 after the ECO's detailed route; 813,808 um of wire, 1,235,374 vias | ECO stage and sign-off `routing`, release run, df6da05 |
-| DRC | no class beyond a stock block's | no violation | sign-off `drc`, release run, df6da05 |
-| LVS, equivalence, RTL match, crossings, structure | pass | pass | sign-off, release run, df6da05 |
-| Scan chains | 16 | 16 chains restitched by clock leaf (14 on `clk`, one on each array clock); shift simulation of the restitched netlist passes on every chain | `make check-scan-shift`, release run, df6da05 |
-| No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | `make check-four-state`, release run, df6da05 |
-| Hand-off views | LEF, Liberty and SDC usable alone; model ports within 10 ps of the netlist | pass: LEF, stand-alone SDC, and 0 of 1,387 port checks outside 10 ps at SS and at FF | `make views-check`, release run, df6da05 |
+| Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | +12.8 ps | sign-off `slack`, release run, bc6e787 |
+| Hold, routed and extracted | slack not negative | +0.59 ps at FF, +11.2 ps at TT, +21.6 ps at SS | sign-off `slack`, release run, bc6e787 |
+| Network input delay, from the mean `clk` arrival | 560 ps | worst setup slack +359.3 ps at SS (`u_net_rx/in_flit[50]`) | `make paths` on the release run's database and sign-off parasitics (runs/paths_release_1_2.rst), bc6e787 |
+| Network output delay | 560 ps | worst setup slack +230.3 ps at SS (`net_tx_flit[102]`) | same |
+| DAC port output delay | 440 ps | worst setup slack +457.7 ps at SS (`dac1_data[14]`) | same |
+| ADC input delay, from the mean arrival of each array clock | 1.0 ns | worst setup slack +1139.0 ps (`adc0_*`) and +1163.4 ps (`adc1_*`) at SS | same |
+| Array clocks at SS | 2.5 ns | setup +981.0 ps (`adc0_clk`), +833.1 ps (`adc1_clk`) | ECO stage, flow's extraction, release run, bc6e787 |
+| Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | sign-off `bench`, release run, bc6e787 |
+| Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 17 of 17 bench items in 12 runs; 100% of lines and of branches; 100% of mutants and of control mutants | sign-off `bench`, `coverage`, `mutants`, release run, bc6e787 |
+| Bench on the netlists | every run passes | pass on the synthesized and on the final netlist | sign-off `gatesim`, release run, bc6e787 |
+| Resets change only at clock edges | every synchronized reset | pass, 129 changes on the second edge of their own clock | `make test-resets`, 5989d03 and in CI |
+| Core clock insertion delay at SS | 350 ps | 305.9 ps after the tree (estimate); **360.7 ps routed and extracted, missed** | `make check-clock-tree`, `make check-clock-tree-routed`, release run, bc6e787 |
+| Core clock skew at SS (latest late less earliest early) | 80 ps | 76.7 ps after the tree (estimate); **125.1 ps routed and extracted, missed** | same checks |
+| Clock-pin slew at TT | 60 ps | 58.3 ps, no pin over | sign-off `clocks`, release run, bc6e787 |
+| Port registers against the mean `clk` arrival | sign-off's bound (62.5 ps) | 31.3 ps at SS | sign-off `clocks`, release run, bc6e787 |
+| Slew, capacitance, fanout | the Liberty's and the SDC's | **slew 320.8 ps at SS and 323.5 ps at FF on three clock-gate SE pins, missed**; capacitance 15.79 fF worst against 23.04 fF; fanout not limited | sign-off `electrical`, release run, bc6e787 |
+| Static IR drop per rail | 3% | 1.42% on VDD (8.94 mV), 1.14% on VSS (7.18 mV) | sign-off `ir`, release run, bc6e787 |
+| Power at SS on the workload | (reported) | 27.72 mW: clock tree 4.23, registers 6.46, logic 5.66, SRAMs 11.36, of which leakage 0.94 | sign-off `power`, release run, bc6e787 |
+| SLVT instances | 0 | 0 at synthesis, placement, clock tree, final stage and ECO | `make check-vt`, release run, bc6e787 |
+| Starting utilization | 54% | 53.72% after rounding to whole rows | `make check-utilization`, release run, bc6e787 |
+| Standard cells | bar 150,000 (planned size corrected to the count at freeze) | 96,078 at synthesis | sign-off `size`, release run, bc6e787 |
+| Die outline | 36,190 to 36,200 um2 | 36,195 um2 (231.93 x 156.06 um) | sign-off `placement`, `goals`, release run, bc6e787 |
+| Routing | no violation | 0 after the ECO's detailed route; 848,527 um of wire, 1,255,089 vias | ECO stage and sign-off `routing`, release run, bc6e787 |
+| DRC | no class beyond a stock block's | no violation | sign-off `drc`, release run, bc6e787 |
+| LVS, equivalence, RTL match, crossings, structure | pass | pass | sign-off, release run, bc6e787 |
+| Scan chains | 16 | 16 chains restitched by clock leaf (14 on `clk`, one on each array clock); shift simulation of the restitched netlist passes on every chain | `make check-scan-shift`, release run, bc6e787 |
+| No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | `make check-four-state`, release run, bc6e787 |
+| Hand-off views | LEF, Liberty and SDC usable alone; model ports within 10 ps of the netlist | pass: LEF, stand-alone SDC and port timing at SS and at FF | `make views-check`, release run, bc6e787 |
 
 ## Sign-off
 
@@ -127,16 +124,39 @@ the four-state reset simulation, the hand-off views and the targets that `signof
 not measure (starting utilization, zero SLVT at every stage, insertion delay and skew).
 No item is a fault of the command itself, so there is no `tool:` row.
 
-`make signoff` runs the sign-off command and the own checks and fails if either fails,
-so the release 1.1 run's `make signoff` failed on `check-targets` alone (the routed clock
-tree), while the sign-off command passed. signoff/pending lists every open miss, and
-holds only the project's own `clock_tree` row, which the sign-off command does not read.
+`make signoff` runs the sign-off command and the own checks and fails if either fails.
+The release 1.2 run's `make signoff` failed on the sign-off command (`electrical`) and on
+`check-targets` (the routed clock tree). signoff/pending lists every open miss: the
+`electrical` row, which the sign-off command reads and reports as open, and the
+project's own `clock_tree` row.
 The runs before the release are in runs/table.csv.
 
 The first whole run from a clean checkout (runs/release.rst, `make signoff` at c0f3fbe)
 was at first called release 1.0. It ended SIGNOFF FAIL and then SIGNOFF OPEN with ir,
 drc, slack, clocks, electrical and record open, and its RTL lacks the change below.
 Release 1.0 is the commit described above, which supersedes it.
+
+## Changes in release 1.2
+
+- Each reset synchronizer samples its pin for the assertion as well as the release, so
+  every reset that feeds synchronous logic changes only at an edge of its clock, and all
+  the flip-flops of a domain enter reset at the same edge. Before, the pin cleared both
+  stages at once and reached the functional flip-flops at any point of the cycle. The
+  logic now enters reset at the second edge after the pin falls, and the transfer
+  outputs are low from the fourth (Huasco tile interface, Clocks and resets).
+- An ADC FIFO's core side stays in reset until it has seen its array side in reset and
+  out again, since the array side of a short `rst_n` can enter reset after the core side
+  has left it.
+- Every assertion of the RTL stands down from the rise of `test_mode` until the next
+  reset, since scan shift leaves arbitrary state.
+- The reset pins get an input delay of 0 on `clk`, so that the synchronizers' first
+  stages are timed by the pin-to-synchronizer bound.
+- The bench has a `shift` run that enters shift with loads in flight, judges the
+  transfer outputs at every edge from the fourth after `rst_n` falls with no grace of its
+  own, and resets `rst_n` inside DAC streams. `make test` also runs `make test-resets`,
+  which fails when a reset that the logic sees changes off an edge of its own clock.
+- The crossing entry of the ADC FIFO pointers names bit 2 of each binary pointer only,
+  the bit that synthesis merges with its Gray bit.
 
 ## Changes in release 1.1
 
@@ -186,7 +206,8 @@ The RTL was frozen at 38f770b. One change followed, with its reason in its commi
 `scan_en` is high, because the final-netlist bench failed. After the first whole run a
 second change sets error code 3 when an array reset meets a core that is already
 stopped, because a new bench case of `reset_array` failed against the specification's
-Resets section. The outline of the freeze, 231.93 x 156.06 um, is a goal of the design,
+Resets section. Release 1.2 changes the reset synchronizers, the ADC FIFO's core-side
+reset and the assertions, as listed under Changes in release 1.2. The outline of the freeze, 231.93 x 156.06 um, is a goal of the design,
 and release 1.0 has it (36,195 um2).
 
 ## Using the repository
@@ -200,7 +221,8 @@ check of its own where `signoff` has one.
 | Command | What it does |
 |---|---|
 | `make` | The tile from RTL to GDS and the hand-off views, each stage saving its database under `build/flow` |
-| `make test` | The test command, as CI runs it: regenerates the test cases and compares them, runs the bench, coverage and mutants in `signoff`, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test` | The test command, as CI runs it: regenerates the test cases and compares them, runs the reset edge bench, the bench, coverage and mutants in `signoff`, the flow through global placement with the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make test-resets` | A Verilator bench of the tile in func mode that pulses each reset pin between clock edges and fails when a reset that the logic sees changes off an edge of its own clock or does not follow its pin |
 | `make signoff` | Rebuilds the tile to GDS, runs the whole `signoff run signoff/huasco_tile.toml` beside the views and the own checks, and names every failure (outside CI) |
 | `make bench` | The bench on the RTL through `signoff` |
 | `make model` | The two Murphi protocol models and their broken variants (outside CI) |
