@@ -505,3 +505,230 @@ proc eco_clock_plan {cells late_goal early_goal} {
   }
   list $removals $steps $insertions
 }
+
+# Balance the cells that drive clk sinks by changes of size only, which the parasitics read
+# in this session time exactly: a net keeps its wire when the cells on it change size, and
+# only the wire that legalization moves a resized cell by is new. On the ECO database of
+# release 1.2's run, the balancing above removed six delay buffers below clk_leaf_28 (a
+# BUFx4), whose clock-gate inputs then loaded the leaf itself; its other sinks came out
+# 14 ps later, and its subtree held the latest sink of the tile, 360.7 ps.
+#
+# Each round plans one step for each cell that drives sinks over the late goal: the delay
+# buffer ahead of it, where it has one that can step, else the leaf above it, where two or
+# more such cells share the leaf, else the cell itself, each up one size; and one step
+# down for each cell whose sinks are under the early goal. All steps are made, timed together, and each is judged on the
+# sinks below it: a step up is taken back where their latest arrival is no earlier, or
+# where it leaves their earliest arrival under the early goal when it was not before; a
+# step down where their earliest arrival is no later, their latest is over the late goal,
+# or their slew is over the limit (and for a leaf, the slew at its loads over 100 ps, the
+# tree stage's bound at the gate inputs). A round that leaves insertion or skew worse is taken
+# back whole, and the rounds stop there or when a round keeps no step.
+set eco_clock_ladders {
+  leaf {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  delay {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+}
+proc eco_clock_step {name direction} {
+  set block [ord::get_db_block]
+  set master [[[$block findInst $name] getMaster] getName]
+  if {[string match clk_leaf_* $name]} {
+    set ladder [dict get $::eco_clock_ladders leaf]
+    set position [lsearch -exact $ladder $master]
+  } elseif {[string match clk_delay_* $name]} {
+    set ladder [dict get $::eco_clock_ladders delay]
+    set position [lsearch -exact $ladder $master]
+  } else {
+    lassign [eco_clock_ladder $name] ladder position
+  }
+  if {$position < 0} {
+    return ""
+  }
+  set next [expr {$position + $direction}]
+  if {$next < 0 || $next >= [llength $ladder]} {
+    return ""
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $ladder $next]] 0]
+  return $master
+}
+# Whether a leaf or delay buffer is at the top of its ladder
+proc eco_clock_top {name} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  set ladder [dict get $::eco_clock_ladders [expr {[string match clk_leaf_* $name] ? "leaf" : "delay"}]]
+  set position [lsearch -exact $ladder $master]
+  expr {$position < 0 || $position + 1 >= [llength $ladder]}
+}
+proc eco_clock_bottom {name} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  set ladder [dict get $::eco_clock_ladders [expr {[string match clk_leaf_* $name] ? "leaf" : "delay"}]]
+  expr {[lsearch -exact $ladder $master] <= 0}
+}
+# The input pins on a cell's output net
+proc eco_clock_loads {name} {
+  set pins {}
+  foreach iterm [[[[[ord::get_db_block] findInst $name] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+proc eco_clock_span {cells names} {
+  set late ""
+  set early ""
+  foreach name $names {
+    foreach pin [lindex [dict get $cells $name] 2] {
+      set pin_late [eco_clock_arrival $pin max]
+      set pin_early [eco_clock_arrival $pin min]
+      set late [expr {$late eq "" ? $pin_late : max($late, $pin_late)}]
+      set early [expr {$early eq "" ? $pin_early : min($early, $pin_early)}]
+    }
+  }
+  list $late $early
+}
+proc eco_balance_clock_exact {title insertion skew slew_limit max_rounds} {
+  set block [ord::get_db_block]
+  set cells [eco_clock_cells]
+  lassign [eco_clock_report "$title, before balancing" $cells] worst_insertion worst_skew
+  set late_goal [expr {min($insertion, $worst_insertion)}]
+  set early_goal [expr {$late_goal - $skew}]
+  set all_changes {}
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    # The cells below each leaf, and the late ones among them
+    set below_leaf {}
+    set late_below_leaf {}
+    set early_below_leaf {}
+    dict for {name entry} $cells {
+      set leaf [eco_clock_leaf $name]
+      if {$leaf eq ""} continue
+      dict lappend below_leaf $leaf $name
+      if {[lindex $entry 0] > $late_goal} {
+        dict lappend late_below_leaf $leaf $name
+      }
+      if {[lindex $entry 1] < $early_goal} {
+        dict lappend early_below_leaf $leaf $name
+      }
+    }
+    # Plan: the stepped cell, its direction and the sink drivers that judge it
+    set plan {}
+    dict for {name entry} $cells {
+      lassign $entry late early
+      if {$late > $late_goal} {
+        set leaf [eco_clock_leaf $name]
+        set parent [eco_clock_parent $name]
+        if {[string match clk_delay_* $parent] && ![eco_clock_top $parent]} {
+          dict set plan $parent [list 1 [list $name]]
+        } elseif {$leaf ne "" && [llength [dict get $late_below_leaf $leaf]] >= 2 && ![eco_clock_top $leaf]} {
+          if {![dict exists $plan $leaf]} {
+            dict set plan $leaf [list 1 [dict get $below_leaf $leaf]]
+          }
+        } else {
+          dict set plan $name [list 1 [list $name]]
+        }
+      } elseif {$early < $early_goal} {
+        set leaf [eco_clock_leaf $name]
+        if {$leaf ne "" && ![dict exists $late_below_leaf $leaf] && ![eco_clock_bottom $leaf]
+            && [llength [dict get $early_below_leaf $leaf]] >= 2} {
+          if {![dict exists $plan $leaf]} {
+            dict set plan $leaf [list -1 [dict get $below_leaf $leaf]]
+          }
+        } else {
+          dict set plan $name [list -1 [list $name]]
+        }
+      }
+    }
+    # Measure, step, time, and judge
+    set spans {}
+    dict for {stepped entry} $plan {
+      dict set spans $stepped [eco_clock_span $cells [lindex $entry 1]]
+    }
+    set changes {}
+    dict for {stepped entry} $plan {
+      set master [eco_clock_step $stepped [lindex $entry 0]]
+      if {$master ne ""} {
+        dict set changes $stepped $master
+      }
+    }
+    eco_clock_update
+    set taken_back 0
+    set up 0
+    dict for {stepped master} $changes {
+      lassign [dict get $plan $stepped] direction judged
+      lassign [dict get $spans $stepped] late early
+      lassign [eco_clock_span $cells $judged] new_late new_early
+      if {$direction > 0} {
+        incr up
+        set pins [concat {*}[lmap name $judged {lindex [dict get $cells $name] 2}]]
+        set worse [expr {$new_late >= $late || ($new_early < $early_goal && $early >= $early_goal)}]
+      } elseif {[string match clk_leaf_* $stepped]} {
+        set pins [concat {*}[lmap name $judged {lindex [dict get $cells $name] 2}]]
+        set worse [expr {$new_early <= $early || $new_late > $late_goal || [eco_clock_slew $pins] > $slew_limit
+                         || [eco_clock_slew [eco_clock_loads $stepped]] > 100.0}]
+      } else {
+        set pins [lindex [dict get $cells $stepped] 2]
+        set worse [expr {$new_early <= $early || $new_late > $late_goal || [eco_clock_slew $pins] > $slew_limit}]
+      }
+      if {$worse} {
+        replace_cell [get_cells $stepped] [lindex [get_lib_cells */$master] 0]
+        dict unset changes $stepped
+        incr taken_back
+      }
+    }
+    if {$taken_back} {
+      eco_clock_update
+    }
+    puts [format "clock: %s round %d, %d cells stepped up and %d down, %d taken back" $title $round \
+            $up [expr {[dict size $plan] - $up}] $taken_back]
+    set cells [eco_clock_cells]
+    lassign [eco_clock_report "$title, after round $round" $cells] round_insertion round_skew
+    if {$round_insertion > $worst_insertion + 0.1 || $round_skew > $worst_skew + 0.1} {
+      dict for {stepped master} $changes {
+        replace_cell [get_cells $stepped] [lindex [get_lib_cells */$master] 0]
+      }
+      eco_clock_update
+      set cells [eco_clock_cells]
+      eco_clock_report "$title, round $round taken back ([dict size $changes] cells)" $cells
+      break
+    }
+    dict for {stepped master} $changes {
+      if {![dict exists $all_changes $stepped]} {
+        dict set all_changes $stepped $master
+      }
+    }
+    set worst_insertion $round_insertion
+    set worst_skew $round_skew
+    if {![dict size $changes]} break
+  }
+  return [list $worst_insertion $worst_skew]
+}
+
+# Put a delay buffer ahead of each cell that drives clk sinks more than 15 ps under the
+# early goal, has none, and stays within the late goal with one. The new buffer's nets
+# have no parasitics in this session, so these come after the steps; the route and
+# extraction after the ECO give their effect.
+proc eco_clock_delay_early {insertion skew} {
+  set block [ord::get_db_block]
+  set cells [eco_clock_cells]
+  lassign [eco_clock_report "extracted, before delay buffers" $cells] worst_insertion worst_skew
+  set late_goal [expr {min($insertion, $worst_insertion)}]
+  set early_goal [expr {$late_goal - $skew}]
+  lassign [eco_clock_plan $cells $late_goal $early_goal] removals steps insertions
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set index 0
+  dict for {name flag} $insertions {
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set upper_net [$input getNet]
+    while {[$block findInst "clk_delay_[incr index]"] ne "NULL"} {}
+    set buffer [odb::dbInst_create $block $delay_master "clk_delay_$index"]
+    set delay_net [odb::dbNet_create $block "clk_delay_${index}_out"]
+    $delay_net setSigType CLOCK
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "clock: [dict size $insertions] delay buffers added, none removed"
+}

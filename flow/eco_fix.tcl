@@ -1,0 +1,125 @@
+# Post-route round of the ECO, on the extraction of the ECO's own route
+#
+# The ECO decides on the final stage's extraction and then routes every signal net again,
+# which moves some nets past what it decided on. In release 1.2's run a test_mode net read
+# 283 ps on the final stage's route and 320.8 ps at sign-off (320 ps allowed), and the
+# latest clock sink came out 17 ps over the ECO's goal. This round reads the extraction of
+# the ECO's route, steps clock cells and sizes drivers on it, mends hold, routes again only
+# the nets whose pins changed or moved, extracts once more, and stops with an error if any
+# pin is still over its slew limit.
+
+source flow/common_tree.tcl
+source flow/clock_routing.tcl
+source flow/clock_eco.tcl
+source flow/eco_common.tcl
+set stage_dir [file dirname $::env(FLOW_OUTPUT)]
+set block [ord::get_db_block]
+
+set input_spef [file rootname $::env(FLOW_INPUT)].spef
+if {![file exists $input_spef]} {
+  error "eco: $input_spef is missing"
+}
+read_spef -corner slow $input_spef
+read_spef -corner fast $input_spef
+report_corner_timing $stage_dir/fix_timing_before.rpt
+
+# ECO_FIX_CHECK_ONLY checks the input's slew and stops, with no change
+if {[info exists ::env(ECO_FIX_CHECK_ONLY)]} {
+  set slew_pins [eco_slew_pins]
+  if {[llength $slew_pins]} {
+    error "eco: [llength $slew_pins] pins over their slew limit on extracted wire: [join [lrange $slew_pins 0 9] { }]"
+  }
+  puts "eco: no pin over its slew limit on extracted wire"
+  exit
+}
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -start_incremental
+
+# Clock: drivers of clock pins over 72 ps at SS sized up, then sizes balanced. Only sizes
+# change here, so that the session times every step on its own extracted wire.
+eco_size_clock_drivers 72.0
+eco_balance_clock_exact "extracted after the ECO's route" $clock_eco_insertion $clock_eco_skew 72.0 4
+
+# Slew: the drivers of pins over 310 ps are sized up, 10 ps under the 320 ps limit, since
+# sign-off's extraction at FF read 2.7 ps more than at SS on release 1.2's route; where a
+# driver cannot step, repair_design buffers the net.
+set_max_transition 310 [current_design]
+for {set round 1} {$round <= 4} {incr round} {
+  set slew_pins [eco_slew_pins]
+  set sized 0
+  dict for {name pin} [eco_drivers $slew_pins] {
+    incr sized [eco_size_up $name "for the slew at $pin"]
+  }
+  puts "eco: post-route slew round $round, [llength $slew_pins] pins over 310 ps, $sized drivers sized up"
+  if {!$sized} break
+}
+if {[llength [eco_slew_pins]]} {
+  serial repair_design
+  puts "eco: post-route repair_design, [llength [eco_slew_pins]] pins still over 310 ps"
+}
+set_max_transition 320 [current_design]
+
+# Timing on the new sizes: setup at SS, and hold at FF with 2 ps of margin, which the
+# session now reads on the route that sign-off will see but for the changed nets
+report_worst_slack -max -digits 1
+if {[sta::worst_slack -max] < 0} {
+  serial repair_timing -setup -setup_margin 5 -verbose
+}
+set cells_before_hold [llength [$block getInsts]]
+eco_hold_repair 2 1
+puts "eco: post-route round, [expr {[llength [$block getInsts]] - $cells_before_hold}] hold buffers"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Count the changes; with none, the input stands
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    incr changed
+  }
+}
+puts "eco: post-route round, $changed cells new or changed"
+set spef [file rootname $::env(FLOW_OUTPUT)].spef
+if {$changed} {
+  eco_route_changes $cells_before $nets_before $stage_dir fix_ 0
+  eco_extract $spef $stage_dir/timing.rpt
+} else {
+  global_route -end_incremental
+  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+  check_placement -verbose
+  global_connect
+  write_db $::env(FLOW_OUTPUT)
+  write_def [file rootname $::env(FLOW_OUTPUT)].def
+  write_verilog [file rootname $::env(FLOW_OUTPUT)].v
+  file copy -force $input_spef $spef
+  report_corner_timing $stage_dir/timing.rpt
+}
+
+# Report, and stop on any pin over its slew limit
+lassign [eco_clock_report "extracted, after the post-route round" [eco_clock_cells]] insertion skew
+puts [format "clock: after the post-route round %s the targets of %.0f ps and %.0f ps" \
+        [expr {$insertion <= $clock_eco_insertion && $skew <= $clock_eco_skew ? "meets" : "misses"}] \
+        $clock_eco_insertion $clock_eco_skew]
+set_max_transition 310 [current_design]
+set guard_pins [eco_slew_pins]
+set_max_transition 320 [current_design]
+set slew_pins [eco_slew_pins]
+puts "eco: [llength $guard_pins] pins over 310 ps on extracted wire after the post-route round"
+if {[llength $slew_pins]} {
+  error "eco: [llength $slew_pins] pins over their slew limit on extracted wire: [join [lrange $slew_pins 0 9] { }]"
+}
+puts "eco: no pin over its slew limit on extracted wire"
