@@ -513,16 +513,21 @@ proc eco_clock_plan {cells late_goal early_goal} {
 # BUFx4), whose clock-gate inputs then loaded the leaf itself; its other sinks came out
 # 14 ps later, and its subtree held the latest sink of the tile, 360.7 ps.
 #
-# Each round plans one step for each cell that drives sinks over the late goal: the delay
-# buffer ahead of it, where it has one that can step, else the leaf above it, where two or
-# more such cells share the leaf, else the cell itself, each up one size; and one step
-# down for each cell whose sinks are under the early goal. All steps are made, timed together, and each is judged on the
-# sinks below it: a step up is taken back where their latest arrival is no earlier, or
-# where it leaves their earliest arrival under the early goal when it was not before; a
-# step down where their earliest arrival is no later, their latest is over the late goal,
-# or their slew is over the limit (and for a leaf, the slew at its loads over 100 ps, the
-# tree stage's bound at the gate inputs). A round that leaves insertion or skew worse is taken
-# back whole, and the rounds stop there or when a round keeps no step.
+# Each round plans one step up for each leaf with cells that drive sinks over the late
+# goal: the leaf itself, where two or more such cells share it and it can step, else the
+# delay buffer ahead of its latest such cell, else that cell; a leaf or delay buffer whose
+# step was taken back is passed over in later rounds. Steps below one leaf load
+# it, so that several in one round took each other's gain away on release 1.2's ECO
+# database. Each round also plans one step down for each cell whose sinks are under the
+# early goal: the leaf above it, where two or more such cells share the leaf and none
+# below it is late, else the cell itself. All steps are made and timed together, and each
+# is judged on the sinks below it: a step up is taken back where their latest arrival is
+# no earlier, or where it leaves their earliest arrival under the early goal when it was
+# not before; a step down where their earliest arrival is no later, their latest is over
+# the late goal, or their slew is over the limit (and for a leaf, the slew at its loads
+# over 100 ps, the tree stage's bound at the gate inputs). A round that leaves insertion
+# or skew worse is taken back whole, and the rounds stop there or when a round keeps no
+# step.
 set eco_clock_ladders {
   leaf {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -592,6 +597,8 @@ proc eco_balance_clock_exact {title insertion skew slew_limit max_rounds} {
   set late_goal [expr {min($insertion, $worst_insertion)}]
   set early_goal [expr {$late_goal - $skew}]
   set all_changes {}
+  # Leaves and delay buffers whose step up was taken back, which later rounds pass over
+  set refused {}
   for {set round 1} {$round <= $max_rounds} {incr round} {
     # The cells below each leaf, and the late ones among them
     set below_leaf {}
@@ -610,18 +617,24 @@ proc eco_balance_clock_exact {title insertion skew slew_limit max_rounds} {
     }
     # Plan: the stepped cell, its direction and the sink drivers that judge it
     set plan {}
+    dict for {leaf names} $late_below_leaf {
+      if {[llength $names] >= 2 && ![eco_clock_top $leaf] && ![dict exists $refused $leaf]} {
+        dict set plan $leaf [list 1 [dict get $below_leaf $leaf]]
+        continue
+      }
+      set latest [lindex [lsort -real -decreasing -index 1 \
+                            [lmap name $names {list $name [lindex [dict get $cells $name] 0]}]] 0 0]
+      set parent [eco_clock_parent $latest]
+      if {[string match clk_delay_* $parent] && ![eco_clock_top $parent] && ![dict exists $refused $parent]} {
+        dict set plan $parent [list 1 [list $latest]]
+      } else {
+        dict set plan $latest [list 1 [list $latest]]
+      }
+    }
     dict for {name entry} $cells {
       lassign $entry late early
       if {$late > $late_goal} {
-        set leaf [eco_clock_leaf $name]
-        set parent [eco_clock_parent $name]
-        if {[string match clk_delay_* $parent] && ![eco_clock_top $parent]} {
-          dict set plan $parent [list 1 [list $name]]
-        } elseif {$leaf ne "" && [llength [dict get $late_below_leaf $leaf]] >= 2 && ![eco_clock_top $leaf]} {
-          if {![dict exists $plan $leaf]} {
-            dict set plan $leaf [list 1 [dict get $below_leaf $leaf]]
-          }
-        } else {
+        if {[eco_clock_leaf $name] eq ""} {
           dict set plan $name [list 1 [list $name]]
         }
       } elseif {$early < $early_goal} {
@@ -670,6 +683,9 @@ proc eco_balance_clock_exact {title insertion skew slew_limit max_rounds} {
       if {$worse} {
         replace_cell [get_cells $stepped] [lindex [get_lib_cells */$master] 0]
         dict unset changes $stepped
+        if {$direction > 0 && ([string match clk_leaf_* $stepped] || [string match clk_delay_* $stepped])} {
+          dict set refused $stepped 1
+        }
         incr taken_back
       }
     }
@@ -699,6 +715,48 @@ proc eco_balance_clock_exact {title insertion skew slew_limit max_rounds} {
     if {![dict size $changes]} break
   }
   return [list $worst_insertion $worst_skew]
+}
+
+# Remove the delay buffer ahead of each cell that stays over the late goal after the size
+# steps, where the buffer drives that cell alone and its removal, at 0.95/1.05 of its
+# late delay on the early side, keeps the cell's earliest arrival at least 2 ps above the
+# earliest early arrival of the tile, so that skew does not grow. On the extraction of the
+# ECO's route in release 1.2's final database, the latest cell was a clock gate behind a
+# BUFx3 delay buffer of 55 ps at the far end of its leaf's net, with its earliest arrival
+# 51 ps above the tile's earliest. The gate's clock input takes the buffer's place on the
+# leaf net, whose parasitics this session does not have for it; the route and extraction
+# after give the effect.
+proc eco_clock_remove_late_delays {insertion} {
+  set block [ord::get_db_block]
+  set cells [eco_clock_cells]
+  lassign [eco_clock_report "extracted, before delay buffer removal" $cells] worst_insertion worst_skew
+  set late_goal [expr {min($insertion, $worst_insertion)}]
+  set earliest [expr {$worst_insertion - $worst_skew}]
+  set removed 0
+  dict for {name entry} $cells {
+    lassign $entry late early
+    if {$late <= $late_goal} continue
+    set parent [eco_clock_parent $name]
+    if {![string match clk_delay_* $parent]} continue
+    set buffer [$block findInst $parent]
+    set delay_net [[$buffer findITerm Y] getNet]
+    set loads [llength [lmap iterm [$delay_net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads != 1} continue
+    set delay [expr {[get_property [get_pins $parent/Y] arrival_max_rise]
+                     - [get_property [get_pins $parent/A] arrival_max_rise]}]
+    if {$early - $delay * 0.95 / 1.05 < $earliest + 2} continue
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set upper_net [[$buffer findITerm A] getNet]
+    $input disconnect
+    $input connect $upper_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delay_net
+    puts [format "clock: %s removed ahead of %s (late %.1f ps, early %.1f ps, delay %.1f ps)" \
+            $parent $name $late $early $delay]
+    incr removed
+  }
+  puts "clock: $removed delay buffers removed ahead of late cells"
 }
 
 # Put a delay buffer ahead of each cell that drives clk sinks more than 15 ps under the

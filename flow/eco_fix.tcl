@@ -48,10 +48,12 @@ remove_fillers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -start_incremental
 
-# Clock: drivers of clock pins over 72 ps at SS sized up, then sizes balanced. Only sizes
-# change here, so that the session times every step on its own extracted wire.
+# Clock: drivers of clock pins over 72 ps at SS sized up, then sizes balanced, each step
+# timed on the extracted wire of the ECO's route; then the delay buffers ahead of cells
+# still late are removed where that does not widen the skew.
 eco_size_clock_drivers 72.0
-eco_balance_clock_exact "extracted after the ECO's route" $clock_eco_insertion $clock_eco_skew 72.0 4
+eco_balance_clock_exact "extracted after the ECO's route" $clock_eco_insertion $clock_eco_skew 72.0 6
+eco_clock_remove_late_delays $clock_eco_insertion
 
 # Slew: the drivers of pins over 310 ps are sized up, 10 ps under the 320 ps limit, since
 # sign-off's extraction at FF read 2.7 ps more than at SS on release 1.2's route; where a
@@ -66,11 +68,19 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "eco: post-route slew round $round, [llength $slew_pins] pins over 310 ps, $sized drivers sized up"
   if {!$sized} break
 }
-if {[llength [eco_slew_pins]]} {
-  serial repair_design
-  puts "eco: post-route repair_design, [llength [eco_slew_pins]] pins still over 310 ps"
-}
 set_max_transition 320 [current_design]
+proc eco_slew_pins_over {limit} {
+  set_max_transition $limit [current_design]
+  set pins [eco_slew_pins]
+  set_max_transition 320 [current_design]
+  return $pins
+}
+# repair_design judges against the 320 ps limit less its margin: at 310 ps set on the
+# design and no margin, it left the SE pins of release 1.2's ECO database over 310 ps
+if {[llength [eco_slew_pins_over 310]]} {
+  serial repair_design -slew_margin 5
+  puts "eco: post-route repair_design, [llength [eco_slew_pins_over 310]] pins still over 310 ps"
+}
 
 # Timing on the new sizes: setup at SS, and hold at FF with 2 ps of margin, which the
 # session now reads on the route that sign-off will see but for the changed nets
@@ -114,9 +124,7 @@ lassign [eco_clock_report "extracted, after the post-route round" [eco_clock_cel
 puts [format "clock: after the post-route round %s the targets of %.0f ps and %.0f ps" \
         [expr {$insertion <= $clock_eco_insertion && $skew <= $clock_eco_skew ? "meets" : "misses"}] \
         $clock_eco_insertion $clock_eco_skew]
-set_max_transition 310 [current_design]
-set guard_pins [eco_slew_pins]
-set_max_transition 320 [current_design]
+set guard_pins [eco_slew_pins_over 310]
 set slew_pins [eco_slew_pins]
 puts "eco: [llength $guard_pins] pins over 310 ps on extracted wire after the post-route round"
 if {[llength $slew_pins]} {
