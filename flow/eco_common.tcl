@@ -107,12 +107,13 @@ proc eco_size_clock_drivers {limit} {
   puts "eco: [llength $slow_clock_pins] clock pins over $limit ps at SS, $sized drivers sized up"
 }
 
-# Legalize the new and resized cells, route the changed nets again, fill, and write the
-# database, its DEF and its netlist. With strip_all, every other signal net is routed
-# again on its guide too.
-proc eco_route_changes {cells_before nets_before stage_dir prefix strip_all} {
+# Legalize the new and resized cells with the unchanged cells locked, so that only those
+# move. A tree cell above the gates that moves takes the route of its input net, which
+# carries the wide rule, with it: in the ECO of a18248f, clk_leaf_59 moved 3.6 um after a
+# step up, and every sink of branch 4 came out about 15 ps later after the route. Such a
+# cell gets its former size and place back, locked, and the legalization is run again.
+proc eco_legalize {cells_before} {
   set block [ord::get_db_block]
-  # Lock the unchanged cells, so that only new and resized cells move in legalization
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -123,10 +124,33 @@ proc eco_route_changes {cells_before nets_before stage_dir prefix strip_all} {
     }
   }
   detailed_placement
+  set restored {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clk_(trunk|spoke|branch|leaf)_} $name] || ![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] x y orient master
+    if {[list $x $y] eq [$inst getLocation]} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    lappend restored $name
+  }
+  puts "eco: [llength $restored] tree cells above the gates moved in legalization and were restored[expr {[llength $restored] ? ": $restored" : ""}]"
+  if {[llength $restored]} {
+    detailed_placement
+  }
   check_placement -verbose
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Legalize, route the changed nets again, fill, and write the database, its DEF and its
+# netlist. With strip_all, every other signal net is routed again on its guide too.
+proc eco_route_changes {cells_before nets_before stage_dir prefix strip_all} {
+  set block [ord::get_db_block]
+  eco_legalize $cells_before
 
   # Strip the wires of every net whose pins changed or moved, then route them again
   set touched {}
