@@ -57,7 +57,7 @@ eco_clock_remove_late_delays $clock_eco_insertion
 
 # Slew: the drivers of pins over 310 ps are sized up, 10 ps under the 320 ps limit, since
 # sign-off's extraction at FF read 2.7 ps more than at SS on release 1.2's route; where a
-# driver cannot step, repair_design buffers the net.
+# driver cannot step, the net is split below.
 set_max_transition 310 [current_design]
 for {set round 1} {$round <= 4} {incr round} {
   set slew_pins [eco_slew_pins]
@@ -75,12 +75,70 @@ proc eco_slew_pins_over {limit} {
   set_max_transition 320 [current_design]
   return $pins
 }
-# repair_design judges against the 320 ps limit less its margin: at 310 ps set on the
-# design and no margin, it left the SE pins of release 1.2's ECO database over 310 ps
-if {[llength [eco_slew_pins_over 310]]} {
-  serial repair_design -slew_margin 5
-  puts "eco: post-route repair_design, [llength [eco_slew_pins_over 310]] pins still over 310 ps"
+# Split each net that still has pins over 310 ps: a buffer of the driver's flavour takes
+# the half of the loads farther from the driver. repair_design does not serve here, since
+# it times nets on its own estimate and not on the extraction read in this session: in
+# the release 1.3 run it left six SE pins of u_net_rx/u_entry_gate over 310 ps at a
+# margin of 5%, on a net whose BUFx24 driver cannot step.
+proc eco_split_net {net_name index} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    puts "eco: no net $net_name in the database, not split"
+    return 0
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [list [[$iterm getInst] getMaster] $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list 0 $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    puts "eco: $net_name has no driver or fewer than two loads, not split"
+    return 0
+  }
+  lassign $driver master driver_x driver_y
+  regexp {_ASAP7_75t_([RL])$} [$master getName] -> flavour
+  set loads [lmap load $loads {
+    lassign $load distance iterm x y
+    list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y
+  }]
+  set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]))}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour] eco_split_$index]
+  set split_net [odb::dbNet_create $block eco_split_${index}_out]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split_net
+  foreach load $far {
+    [lindex $load 1] connect $split_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "eco: %s split, %d of %d loads on eco_split_%d at (%.1f, %.1f)" $net_name \
+          [llength $far] [llength $loads] $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  return 1
 }
+set split_nets {}
+foreach pin [eco_slew_pins_over 310] {
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if {$net ne ""} {
+    dict set split_nets [get_full_name $net] 1
+  }
+}
+set index 0
+foreach name [dict keys $split_nets] {
+  eco_split_net $name [incr index]
+}
+puts "eco: [dict size $split_nets] nets with pins over 310 ps split, [llength [eco_slew_pins_over 310]] pins still over 310 ps in this session"
 
 # Timing on the new sizes: setup at SS, and hold at FF with 2 ps of margin, which the
 # session now reads on the route that sign-off will see but for the changed nets
