@@ -20,3 +20,4 @@ eco_dc_gates,release run final database; ECO with the DC clock gates allowed (af
 routed_balance,clean clone at ba1ba57 fast-forwarded before the ECO to 9b6354b and then a7d4683 (not released),ECO (routed; whole sign-off run),-0.8 (SS extracted),-0.8,770.5,+3.6 (FF extracted),0 (global route),0 (ECO detailed route),not read,routed_balance.rst
 release_1_1,clean clone of df6da05 (release 1.1),ECO (routed; whole sign-off run; SIGNOFF PASS),+20.6 (SS extracted),0.0,769.1,+1.75 (FF extracted),0 (global route),0 (ECO detailed route),15547 (sign-off cell area),release_1_1.rst
 release_1_2,clone of bc6e787 (release 1.2) on the first build's stages to the final stage,ECO (routed; whole sign-off run; SIGNOFF FAIL on electrical),+12.8 (SS extracted),0.0,833.1,+0.59 (FF extracted),0 (global route),0 (ECO detailed route),15612 (sign-off cell area),release_1_2.rst
+eco_post_route,clone of 4a5dd37 fast-forwarded to a18248f and 2c582b8 (release 1.3 attempt; not released),ECO second session (stopped; no sign-off run),+17.3 (SS; first session of 2c582b8; flow extraction),not read,833.3,-0.5 (FF; first session of 2c582b8; flow extraction),not read,0 (first session detailed route),not read,eco_post_route.rst

@@ -44,8 +44,8 @@ electrical`. **The tile is not signed off.** Both misses stand in signoff/pendin
 
 | Open miss | Release run | Cause and next step |
 |---|---|---|
-| Slew at three clock-gate SE pins of `u_net_rx/u_entry_gate` on `test_mode`, limit 320 ps | 320.8 ps at SS, 323.5 ps at FF | The net's `BUFx24` driver cannot step, and the ECO's `repair_design` aimed at 288 ps, over the 283 ps that the net read before the ECO's full reroute lengthened it. The head's ECO aims 20% under the limit. Run as a probe on the release run's final database, it buffered the net and the sign-off command ended SIGNOFF PASS, 28 passed, with 307.9 ps at FF (runs/release_1_2.rst, ECO probe); no whole run has it yet. |
-| Core clock insertion and skew at SS (own check, routed and extracted), limits 350 and 80 ps | 360.7 ps and 125.1 ps | The latest sink lies behind branch 2's 102 ps of routed net to leaf 28 and that leaf's 64 ps, above the gates and group buffers that the ECO balances, and the early side cannot be stepped down within the clock-pin slew bound. Best figures remain those of runs/leaf_steps.rst (343.9 ps and 105.4 ps, on release 1.1's database). |
+| Slew at three clock-gate SE pins of `u_net_rx/u_entry_gate` on `test_mode`, limit 320 ps | 320.8 ps at SS, 323.5 ps at FF | The net's `BUFx24` driver cannot step, and the ECO's `repair_design`, which times nets on its own estimate, left the net alone before the ECO's full reroute lengthened it. The head's ECO reads the extraction of its own route in a second session, splits each net still over 310 ps and stops the stage if any pin is over its limit (Work after release 1.2). No whole run has completed with it. |
+| Core clock insertion and skew at SS (own check, routed and extracted), limits 350 and 80 ps | 360.7 ps and 125.1 ps | The latest sink lay behind branch 2's 102 ps of routed net to leaf 28 and that leaf's 64 ps. The head's ECO balances again on the extraction of its own route (Work after release 1.2), and no whole run has completed with it. |
 
 The sign-off command's own `clock_skew_ns` on the same database is 78.6 ps. It counts the
 spread of the midpoints between early and late arrival over the flip-flops only, while
@@ -78,6 +78,28 @@ the restitch stage and then differed from the global route stage's repairs on, e
 `SIGNOFF FAIL` on `clocks` and `electrical` with setup +24.7 ps, hold +5.9 ps and a
 routed clock of 358.9 ps and 117.9 ps. runs/repeat.rst traced that difference to
 `repair_design` at eight threads, which every stage now runs on one thread instead.
+
+## Work after release 1.2
+
+The head has the RTL and the stages up to the final stage of release 1.2, and a new ECO
+that no whole run has completed (runs/eco_post_route.rst). `make eco` now runs two
+sessions. The first balances the clock by size steps that the session times on the
+final stage's extraction, repairs, and routes every signal net again. The second reads
+the extraction of that route, balances the clock again, removes the delay buffers ahead
+of cells still late where the skew does not grow, mends slew and hold, routes only the
+nets whose pins changed or moved, and stops the stage without a database if any pin is
+over its slew limit. A tree cell above the gates that moves in legalization gets its
+former size and place back, so that no wide-rule net is routed again.
+
+The attempt at release 1.3 ran this ECO on a build whose stages matched release 1.2's.
+With 2c582b8 the first session's route read 351.6 ps of insertion and 114.4 ps of skew,
+with 5 SE pins of `u_net_rx/u_entry_gate` over 320 ps, and the second session read
+354.0 ps and 106.5 ps after its steps. Its `repair_design` could not see the SE pins on
+its estimate, so 1e56dc6 splits such nets. Run by hand on that database, the second
+session of 1e56dc6 split net2419 and then read no pin over 310 ps, but its route of the
+changed nets met pins without access (DRT-1231) twice and had not ended when this was
+written. No sign-off verdict, views or own check exists for the head's ECO, and release
+1.2 stays the last release.
 
 ## Targets
 
@@ -199,6 +221,17 @@ selects.
 - 17e9558 sizes up, in the ECO, the drivers of clock pins over 72 ps at SS and of pins
   that `repair_design` leaves over their slew limit.
 
+## ECO procedures outside the flow
+
+The flow no longer calls these procedures. The first two stay in flow/clock_eco.tcl for
+the records that used them, and neither make nor CI runs any of them.
+
+| Procedure | What it does | Where it ran |
+|---|---|---|
+| `eco_balance_clock` | One pass of size steps on the sink drivers, with delay buffers removed ahead of late cells and added ahead of early ones, on the final stage's extraction | the ECO of releases 1.1 and 1.2, flow/eco.tcl at df6da05 and at bc6e787 |
+| `eco_balance_clock_rounds` | The same in rounds with leaf steps, selected by `ECO_CLOCK_ROUNDS=1` | probe B of runs/leaf_steps.rst, `make eco ECO_CLOCK_ROUNDS=1` at c92661a |
+| `eco_clock_delay_chain` (runs/eco_delay_chain.patch, not applied) | A delay buffer ahead of each cell still early after the post-route round's size steps, selected by `ECO_FIX_DELAY_EARLY` | the stopped probe of runs/eco_post_route.rst; the patch applies to 4a5dd37 |
+
 ## RTL freeze
 
 The RTL was frozen at 38f770b. One change followed, with its reason in its commit:
@@ -232,7 +265,7 @@ check of its own where `signoff` has one.
 | `make gds` | Global and detailed routing, fill and the stream-out to `build/flow/final/huasco_tile.gds` |
 | `make views` | LEF abstract, SS and FF Liberty (one corner a session, port arcs timed again with the sign-off derates), netlist, SPEF, stand-alone SDC and the Vt mix of every stage, in `build/flow/views` |
 | `make views-check` | Checks the LEF against the GDS and the pin plan, loads the SDC alone with the kit's views, and compares every port of each model with the netlist |
-| `make eco` | A timing ECO on the routed database: driver sizing for slew, repair with locked cells, incremental global routing, detailed routing of every signal net on its guide, fill and its own stream-out |
+| `make eco` | The timing ECO on the routed database in two sessions (Work after release 1.2), fill and its own stream-out |
 | `make check-targets` | Own checks of the targets that `signoff` does not measure: starting utilization, zero SLVT at every stage, insertion delay and skew after the tree and on the routed database |
 | `make check-scan-shift` | Flushes a pattern through each of the 16 restitched scan chains |
 | `make check-four-state` | A four-state Icarus simulation of the synthesized netlist: no control output unknown after each reset |
