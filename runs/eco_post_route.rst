@@ -175,13 +175,15 @@ at (87.8, 134.6) um, after which the session read no pin over 310 ps. It added o
 buffer and changed 42 cells. Legalization moved clk_leaf_59 and clk_leaf_65, which were
 restored. Of the 101 nets routed again, the detailed route met DRT-1231 on a scan enable
 input of ``u_xbar_out`` (net1410), whose wires were stripped and routed again.
-The route met DRT-1231 again on net1952 and started a third time, the last that the
-stage allows before it stops with an error. The session had not ended when this record
-was written (20:20 UTC), so it has no route, extraction or check result, and it was not
-run through sign-off. The ECO of 2c582b8 met the same two pins in its own second session
-(about 3,100 violations at 90% of its third route when it was stopped). The limit of
-three routes and the pin access that the untouched scan-enable nets lose to new
-neighbours are open weaknesses of the post-route round.
+The route met DRT-1231 again on net1952 and ran a third time, the last that the stage
+allows, and ended at 20:32 UTC with 1,571 routing violations, so the session stopped with
+an error and wrote no usable database. The ECO of 2c582b8 met the same two pins in its
+own second session (about 3,100 violations at 90% of its third route when it was
+stopped). The route of only the changed nets does not converge here: the new and
+resized cells take pin access from the scan-enable pins of untouched ``u_xbar_out``
+flip-flops. So ``make eco`` at the head stops in its second session on this design, and
+no sign-off can run on it until that route is mended, for example by routing every
+signal net again on its guide as the first session does.
 
 Not done
 --------

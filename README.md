@@ -97,9 +97,10 @@ with 5 SE pins of `u_net_rx/u_entry_gate` over 320 ps, and the second session re
 354.0 ps and 106.5 ps after its steps. Its `repair_design` could not see the SE pins on
 its estimate, so 1e56dc6 splits such nets. Run by hand on that database, the second
 session of 1e56dc6 split net2419 and then read no pin over 310 ps, but its route of the
-changed nets met pins without access (DRT-1231) twice and had not ended when this was
-written. No sign-off verdict, views or own check exists for the head's ECO, and release
-1.2 stays the last release.
+changed nets met pins without access (DRT-1231) twice and ended with 1,571 routing
+violations, so the session stopped with an error. `make eco` at the head therefore stops
+in its second session on this design. No sign-off verdict, views or own check exists for
+the head's ECO, and release 1.2 stays the last release.
 
 ## Targets
 
