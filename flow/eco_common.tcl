@@ -244,7 +244,10 @@ proc eco_route_changes {cells_before nets_before stage_dir prefix strip_all} {
 
 # Extract the written database, read the SPEF at both corners and report timing
 proc eco_extract {spef timing_report} {
-  define_process_corner -ext_model_index 0 X
+  if {![info exists ::eco_extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_extraction_corner X
+  }
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef
   read_spef -corner slow $spef

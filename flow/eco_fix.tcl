@@ -4,9 +4,10 @@
 # which moves some nets past what it decided on. In release 1.2's run a test_mode net read
 # 283 ps on the final stage's route and 320.8 ps at sign-off (320 ps allowed), and the
 # latest clock sink came out 17 ps over the ECO's goal. This round reads the extraction of
-# the ECO's route, steps clock cells and sizes drivers on it, mends hold, routes again only
-# the nets whose pins changed or moved, extracts once more, and stops with an error if any
-# pin is still over its slew limit.
+# the ECO's route, steps clock cells and sizes drivers on it, mends hold, routes every
+# signal net again on its guide, and extracts once more. While pins stay over 310 ps, a
+# second pass mends them on that extraction; then the stage stops with an error if any pin
+# is still over its slew limit.
 
 source flow/common_tree.tcl
 source flow/clock_routing.tcl
@@ -33,42 +34,6 @@ if {[info exists ::env(ECO_FIX_CHECK_ONLY)]} {
   exit
 }
 
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
-}
-
-remove_fillers
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-global_route -start_incremental
-
-# Clock: drivers of clock pins over 72 ps at SS sized up, then sizes balanced, each step
-# timed on the extracted wire of the ECO's route; then the delay buffers ahead of cells
-# still late are removed where that does not widen the skew.
-eco_size_clock_drivers 72.0
-eco_balance_clock_exact "extracted after the ECO's route" $clock_eco_insertion $clock_eco_skew 72.0 6
-eco_clock_remove_late_delays $clock_eco_insertion
-
-# Slew: the drivers of pins over 310 ps are sized up, 10 ps under the 320 ps limit, since
-# sign-off's extraction at FF read 2.7 ps more than at SS on release 1.2's route; where a
-# driver cannot step, the net is split below.
-set_max_transition 310 [current_design]
-for {set round 1} {$round <= 4} {incr round} {
-  set slew_pins [eco_slew_pins]
-  set sized 0
-  dict for {name pin} [eco_drivers $slew_pins] {
-    incr sized [eco_size_up $name "for the slew at $pin"]
-  }
-  puts "eco: post-route slew round $round, [llength $slew_pins] pins over 310 ps, $sized drivers sized up"
-  if {!$sized} break
-}
-set_max_transition 320 [current_design]
 proc eco_slew_pins_over {limit} {
   set_max_transition $limit [current_design]
   set pins [eco_slew_pins]
@@ -127,54 +92,105 @@ proc eco_split_net {net_name index} {
           [llength $far] [llength $loads] $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   return 1
 }
-set split_nets {}
-foreach pin [eco_slew_pins_over 310] {
-  set net [get_nets -quiet -of_objects [get_pins $pin]]
-  if {$net ne ""} {
-    dict set split_nets [get_full_name $net] 1
-  }
-}
-set index 0
-foreach name [dict keys $split_nets] {
-  eco_split_net $name [incr index]
-}
-puts "eco: [dict size $split_nets] nets with pins over 310 ps split, [llength [eco_slew_pins_over 310]] pins still over 310 ps in this session"
-
-# Timing on the new sizes: setup at SS, and hold at FF with 2 ps of margin, which the
-# session now reads on the route that sign-off will see but for the changed nets
-report_worst_slack -max -digits 1
-if {[sta::worst_slack -max] < 0} {
-  serial repair_timing -setup -setup_margin 5 -verbose
-}
-set cells_before_hold [llength [$block getInsts]]
-eco_hold_repair 2 1
-puts "eco: post-route round, [expr {[llength [$block getInsts]] - $cells_before_hold}] hold buffers"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Count the changes; with none, the input stands
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    incr changed
-  }
-}
-puts "eco: post-route round, $changed cells new or changed"
 set spef [file rootname $::env(FLOW_OUTPUT)].spef
-if {$changed} {
-  eco_route_changes $cells_before $nets_before $stage_dir fix_ 0
-  eco_extract $spef $stage_dir/timing.rpt
-} else {
-  global_route -end_incremental
-  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
-  check_placement -verbose
-  global_connect
-  write_db $::env(FLOW_OUTPUT)
-  write_def [file rootname $::env(FLOW_OUTPUT)].def
-  write_verilog [file rootname $::env(FLOW_OUTPUT)].v
-  file copy -force $input_spef $spef
-  report_corner_timing $stage_dir/timing.rpt
+set split_index 0
+for {set pass 1} {1} {incr pass} {
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
+
+  remove_fillers
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+  global_route -start_incremental
+
+  # Clock, in the first pass only: drivers of clock pins over 72 ps at SS sized up, then
+  # sizes balanced, each step timed on the extracted wire of the ECO's route; then the
+  # delay buffers ahead of cells still late are removed where the skew does not grow.
+  if {$pass == 1} {
+    eco_size_clock_drivers 72.0
+    eco_balance_clock_exact "extracted after the ECO's route" $clock_eco_insertion $clock_eco_skew 72.0 6
+    eco_clock_remove_late_delays $clock_eco_insertion
+  }
+
+  # Slew: drivers of pins over 310 ps sized up, 10 ps under the 320 ps limit (sign-off's
+  # extraction at FF read 2.7 ps more than at SS on release 1.2's route); where a driver
+  # cannot step, the net is split.
+  set_max_transition 310 [current_design]
+  for {set round 1} {$round <= 4} {incr round} {
+    set slew_pins [eco_slew_pins]
+    set sized 0
+    dict for {name pin} [eco_drivers $slew_pins] {
+      incr sized [eco_size_up $name "for the slew at $pin"]
+    }
+    puts "eco: pass $pass, slew round $round, [llength $slew_pins] pins over 310 ps, $sized drivers sized up"
+    if {!$sized} break
+  }
+  set_max_transition 320 [current_design]
+  set split_nets {}
+  foreach pin [eco_slew_pins_over 310] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net ne ""} {
+      dict set split_nets [get_full_name $net] 1
+    }
+  }
+  foreach name [dict keys $split_nets] {
+    eco_split_net $name [incr split_index]
+  }
+  puts "eco: pass $pass, [dict size $split_nets] nets with pins over 310 ps split,\
+    [llength [eco_slew_pins_over 310]] pins still over 310 ps in this session"
+
+  # Setup at SS, and hold at FF with 2 ps of margin
+  report_worst_slack -max -digits 1
+  if {[sta::worst_slack -max] < 0} {
+    serial repair_timing -setup -setup_margin 5 -verbose
+  }
+  set cells_before_hold [llength [$block getInsts]]
+  eco_hold_repair 2 1
+  puts "eco: pass $pass, [expr {[llength [$block getInsts]] - $cells_before_hold}] hold buffers"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # Count the changes; with none in the first pass, the input stands
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+      incr changed
+    }
+  }
+  puts "eco: pass $pass, $changed cells new or changed"
+  if {$changed} {
+    # Every signal net is routed again on its guide, as in the first session. Routing only
+    # the changed nets met DRT-1231 on two untouched scan-enable pins, and after their
+    # wires were stripped too it stood at 1,571 violations from its fifth iteration on.
+    eco_route_changes $cells_before $nets_before $stage_dir fix${pass}_ 1
+    eco_extract $spef $stage_dir/timing.rpt
+  } elseif {$pass == 1} {
+    global_route -end_incremental
+    filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+    check_placement -verbose
+    global_connect
+    write_db $::env(FLOW_OUTPUT)
+    write_def [file rootname $::env(FLOW_OUTPUT)].def
+    write_verilog [file rootname $::env(FLOW_OUTPUT)].v
+    file copy -force $input_spef $spef
+    report_corner_timing $stage_dir/timing.rpt
+  } else {
+    error "eco: pass $pass found nothing to change for the pins over 310 ps"
+  }
+
+  # A full route moves nets again: while pins stay over 310 ps, a second pass mends them
+  # on the new extraction and routes again. After two passes the stage stops below.
+  set guard_pins [eco_slew_pins_over 310]
+  puts "eco: pass $pass, [llength $guard_pins] pins over 310 ps on extracted wire"
+  if {![llength $guard_pins] || $pass >= 2} break
 }
 
 # Report, and stop on any pin over its slew limit
