@@ -5,9 +5,9 @@
 # 283 ps on the final stage's route and 320.8 ps at sign-off (320 ps allowed), and the
 # latest clock sink came out 17 ps over the ECO's goal. This round reads the extraction of
 # the ECO's route, steps clock cells and sizes drivers on it, mends hold, routes every
-# signal net again on its guide, and extracts once more. While pins stay over 310 ps, a
-# second pass mends them on that extraction; then the stage stops with an error if any pin
-# is still over its slew limit.
+# signal net again on its guide, and extracts once more. While pins stay over 310 ps or
+# hold is negative, a second pass mends them on that extraction; then the stage stops
+# with an error if any pin is still over its slew limit.
 
 source flow/common_tree.tcl
 source flow/clock_routing.tcl
@@ -146,13 +146,14 @@ for {set pass 1} {1} {incr pass} {
   puts "eco: pass $pass, [dict size $split_nets] nets with pins over 310 ps split,\
     [llength [eco_slew_pins_over 310]] pins still over 310 ps in this session"
 
-  # Setup at SS, and hold at FF with 2 ps of margin
+  # Setup at SS, and hold at FF with 6 ps of margin: repaired to 2 ps, one endpoint read
+  # -1.2 ps after the route and extraction that follow (runs/eco_post_route.rst)
   report_worst_slack -max -digits 1
   if {[sta::worst_slack -max] < 0} {
     serial repair_timing -setup -setup_margin 5 -verbose
   }
   set cells_before_hold [llength [$block getInsts]]
-  eco_hold_repair 2 1
+  eco_hold_repair 6 1
   puts "eco: pass $pass, [expr {[llength [$block getInsts]] - $cells_before_hold}] hold buffers"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
@@ -183,14 +184,19 @@ for {set pass 1} {1} {incr pass} {
     file copy -force $input_spef $spef
     report_corner_timing $stage_dir/timing.rpt
   } else {
-    error "eco: pass $pass found nothing to change for the pins over 310 ps"
+    puts "eco: pass $pass found nothing to change, and the first pass's database stands"
+    break
   }
 
-  # A full route moves nets again: while pins stay over 310 ps, a second pass mends them
-  # on the new extraction and routes again. After two passes the stage stops below.
+  # A full route moves nets again: while pins stay over 310 ps or hold at FF is negative,
+  # a second pass mends them on the new extraction and routes again. After two passes the
+  # stage stops below on slew, and sign-off judges the timing.
   set guard_pins [eco_slew_pins_over 310]
-  puts "eco: pass $pass, [llength $guard_pins] pins over 310 ps on extracted wire"
-  if {![llength $guard_pins] || $pass >= 2} break
+  set hold_met [expr {[sta::worst_slack -min] >= 0}]
+  report_worst_slack -min -digits 1
+  puts "eco: pass $pass, [llength $guard_pins] pins over 310 ps on extracted wire, hold\
+    [expr {$hold_met ? {met} : {missed}}]"
+  if {([llength $guard_pins] == 0 && $hold_met) || $pass >= 2} break
 }
 
 # Report, and stop on any pin over its slew limit
