@@ -129,8 +129,11 @@ proc eco_legalize {cells_before} {
     set name [$inst getName]
     if {![regexp {^clk_(trunk|spoke|branch|leaf)_} $name] || ![dict exists $cells_before $name]} continue
     lassign [dict get $cells_before $name] x y orient master
-    if {[list $x $y] eq [$inst getLocation]} continue
+    if {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+    # The orientation comes back too: a cell flipped to its new row shorts VDD to VSS at
+    # its old place
     $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
     lappend locked $inst
