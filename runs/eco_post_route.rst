@@ -6,10 +6,10 @@ reads the extraction of the ECO's own route, and clock balancing by size steps t
 session times. The ECO decided on the final stage's extraction and then routed every
 signal net again, so a net could leave it over a limit. In release 1.2 a ``test_mode``
 net read 283 ps on the final stage's route and 320.8 ps at sign-off. No release came of
-this work. The whole run that was to be release 1.3 stopped in the ECO stage, and no
-``make signoff`` has completed on the head.
+this work. The whole run that was to be release 1.3 stopped in the ECO stage; the later
+whole run of c836cfc is recorded in runs/eco_second_session.rst.
 
-The ECO now runs in two sessions. flow/eco.tcl works on the final stage's extraction as
+The ECO of this record runs in two sessions. flow/eco.tcl works on the final stage's extraction as
 before, with size steps judged in the session and delay buffers added ahead of early
 cells, and routes every signal net again. flow/eco_fix.tcl then reads the extraction of
 that route. It balances the clock again by size steps, removes the delay buffer ahead of
@@ -185,12 +185,57 @@ flip-flops. So ``make eco`` at the head stops in its second session on this desi
 no sign-off can run on it until that route is mended, for example by routing every
 signal net again on its guide as the first session does.
 
+Post-route session of 1afb42d
+-----------------------------
+
+1afb42d routes every signal net again on its guide in the second session, as the first
+session does, and runs a second pass while pins stay over 310 ps. Its second session ran
+by hand (``openroad -threads 8 flow/eco_fix.tcl``) from 21:04 to 22:06 UTC on the same
+first-session database of 2c582b8, writing to a scratch folder. Up to the route it did
+what 1e56dc6 did: 354.0 ps and 106.5 ps after six rounds, 11 delay buffers removed,
+net2419 split, one hold buffer, 42 cells changed, clk_leaf_59 and clk_leaf_65 restored.
+The detailed route of all 107,100 signal nets passed pin access without DRT-1231 and
+ended with no violation (40 min 37 s, peak 21.4 GB; 1,252,611 vias). On its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - insertion and skew, core clock at SS
+     - 353.0 ps and 106.0 ps; branch 2 holds the latest late arrival, branch 7 the
+       earliest (287.8 ps)
+   * - pins over 310 ps
+     - none, so the pass loop ended after one pass
+   * - clk setup at SS
+     - +7.8 ps (+17.6 ps in the session before the route)
+   * - clk hold at FF
+     - -1.2 ps on one endpoint, ``g_core[1].u_core/u_xbar_out/g_block[1].g_column[11].copy[12]``
+       from ``high[5]`` of the same column (+2.2 ps in the session before the route)
+   * - array clocks
+     - setup +978.9 ps and +833.7 ps, hold +10.1 ps and +10.4 ps
+
+The session repairs hold to 2 ps ahead of its route, and the route took one endpoint
+3.4 ps lower. c836cfc repairs to 6 ps and runs the second pass also while hold at FF is
+negative after the route.
+
+Post-route session of c836cfc
+-----------------------------
+
+The second session of c836cfc ran the same way (8 threads, same input) from 22:16 to
+23:25 UTC, beside the release run. It differs from 1afb42d's only in the hold margin: 14
+hold buffers, 55 cells new or changed, and 127 nets whose pins changed among the 107,113
+routed again. The route ended with no violation (51 min 36 s beside the release run's
+detailed route; 847,721 um, 1,252,647 vias). On its extraction: 351.0 ps of insertion and
+104.2 ps of skew (branch 2 latest, branch 7 earliest at 287.6 ps), no pin over 310 ps,
+clk setup +13.4 ps at SS and hold +1.2 ps at FF, array clocks' setup +979.5 ps and
++834.3 ps and hold +10.3 ps. The pass loop ended after one pass.
+
 Not done
 --------
 
-- No whole ``make signoff`` has run on any commit of this record, so there is no sign-off
-  verdict, no views and no own check of the head's ECO. Release 1.2 stays the last
-  release.
+- No whole ``make signoff`` ran on the commits of this record up to 1e56dc6. The whole run
+  of c836cfc is recorded in runs/eco_second_session.rst.
 - The early side of the skew was not attempted beyond the size steps. The delay-chain
   probe was stopped without a result; its patch, against 4a5dd37, is
   runs/eco_delay_chain.patch, and neither make nor CI applies it.

@@ -21,6 +21,8 @@ northeast corner to the root, and the eight spokes and their branches.
 
 | Release | Commit | Run that made its figures | Verdict |
 |---|---|---|---|
+| none | c836cfc, an attempt at 1.3 | `make signoff SIGNOFF_RECORD=--record` in a clone of 1afb42d with an empty build folder, fast-forwarded to c836cfc in the global route stage, 2026-12-24 20:59 UTC to 2026-12-25 01:17 UTC (runs/eco_second_session.rst) | SIGNOFF FAIL (`grid`, `routing`, `ir`, `lvs`: two leaf buffers flipped at their old places), so no release |
+| none | 2c582b8, an attempt at 1.3 | `make signoff SIGNOFF_RECORD=--record` in a clone of 4a5dd37 fast-forwarded to 2c582b8 (runs/eco_post_route.rst) | stopped in the ECO's second session, no verdict |
 | 1.2 | the commit whose message begins "Release 1.2:" | `make signoff SIGNOFF_RECORD=--record` in a clone of bc6e787 on the first build's stages up to the final stage, 2026-12-24 07:05 to 08:05 UTC (runs/release_1_2.rst) | SIGNOFF FAIL (`electrical`, 3 pins up to 3.5 ps over the slew limit), and the own routed clock check fails, so not signed off |
 | 1.1 | df6da05, message "ECO: split tie nets by place, ..." | `make signoff SIGNOFF_RECORD=--record` in a clean clone of df6da05, 2026-12-23 16:15 to 19:03 UTC (runs/release_1_1.rst) | SIGNOFF PASS; the own routed clock check fails, so not signed off |
 | 1.0 | 91373a3, message "Release 1.0: README, specification, ..." | `make signoff` in a clean clone of 0e50ad7, 2026-12-23 00:33 to 02:56 UTC (runs/release_1_0.rst) | SIGNOFF FAIL (`clocks`), not signed off |
@@ -44,8 +46,8 @@ electrical`. **The tile is not signed off.** Both misses stand in signoff/pendin
 
 | Open miss | Release run | Cause and next step |
 |---|---|---|
-| Slew at three clock-gate SE pins of `u_net_rx/u_entry_gate` on `test_mode`, limit 320 ps | 320.8 ps at SS, 323.5 ps at FF | The net's `BUFx24` driver cannot step, and the ECO's `repair_design`, which times nets on its own estimate, left the net alone before the ECO's full reroute lengthened it. The head's ECO reads the extraction of its own route in a second session, splits each net still over 310 ps and stops the stage if any pin is over its limit (Work after release 1.2). No whole run has completed with it. |
-| Core clock insertion and skew at SS (own check, routed and extracted), limits 350 and 80 ps | 360.7 ps and 125.1 ps | The latest sink lay behind branch 2's 102 ps of routed net to leaf 28 and that leaf's 64 ps. The head's ECO balances again on the extraction of its own route (Work after release 1.2), and no whole run has completed with it. |
+| Slew at three clock-gate SE pins of `u_net_rx/u_entry_gate` on `test_mode`, limit 320 ps | 320.8 ps at SS, 323.5 ps at FF | The net's `BUFx24` driver cannot step, and the ECO's `repair_design`, which times nets on its own estimate, left the net alone before the ECO's full reroute lengthened it. The head's ECO reads the extraction of its own route in a second session, splits each net still over 310 ps and stops the stage if any pin is over its limit (Work after release 1.2); its one whole run passed `electrical`, with 286.3 ps worst. |
+| Core clock insertion and skew at SS (own check, routed and extracted), limits 350 and 80 ps | 360.7 ps and 125.1 ps | The latest sink lay behind branch 2's 102 ps of routed net to leaf 28 and that leaf's 64 ps. The head's ECO balances again on the extraction of its own route (Work after release 1.2); its one whole run read 351.0 ps and 104.2 ps. |
 
 The sign-off command's own `clock_skew_ns` on the same database is 78.6 ps. It counts the
 spread of the midpoints between early and late arrival over the flip-flops only, while
@@ -81,26 +83,25 @@ routed clock of 358.9 ps and 117.9 ps. runs/repeat.rst traced that difference to
 
 ## Work after release 1.2
 
-The head has the RTL and the stages up to the final stage of release 1.2, and a new ECO
-that no whole run has completed (runs/eco_post_route.rst). `make eco` now runs two
-sessions. The first balances the clock by size steps that the session times on the
-final stage's extraction, repairs, and routes every signal net again. The second reads
-the extraction of that route, balances the clock again, removes the delay buffers ahead
-of cells still late where the skew does not grow, mends slew and hold, routes only the
-nets whose pins changed or moved, and stops the stage without a database if any pin is
-over its slew limit. A tree cell above the gates that moves in legalization gets its
-former size and place back, so that no wide-rule net is routed again.
+The head has the RTL and the stages up to the final stage of release 1.2, and a new ECO.
+`make eco` runs two sessions. The first balances the clock by size steps that the
+session times on the final stage's extraction, repairs slew 20% under each limit, then
+setup and hold, and routes every signal net again. The second reads the extraction of
+that route. It balances the clock again, removes the delay buffer ahead of each cell
+still late where the skew does not grow, sizes up the drivers of pins over 310 ps and
+splits each net that it cannot mend so, repairs hold with 6 ps of margin, routes every
+signal net again and extracts. While pins stay over 310 ps or hold at FF is negative it
+does this once more, and it stops the stage without a database if any pin is over its
+slew limit. A trunk, spoke, branch or leaf cell that moves in legalization gets its
+former size, place and orientation back.
 
-The attempt at release 1.3 ran this ECO on a build whose stages matched release 1.2's.
-With 2c582b8 the first session's route read 351.6 ps of insertion and 114.4 ps of skew,
-with 5 SE pins of `u_net_rx/u_entry_gate` over 320 ps, and the second session read
-354.0 ps and 106.5 ps after its steps. Its `repair_design` could not see the SE pins on
-its estimate, so 1e56dc6 splits such nets. Run by hand on that database, the second
-session of 1e56dc6 split net2419 and then read no pin over 310 ps, but its route of the
-changed nets met pins without access (DRT-1231) twice and ended with 1,571 routing
-violations, so the session stopped with an error. `make eco` at the head therefore stops
-in its second session on this design. No sign-off verdict, views or own check exists for
-the head's ECO, and release 1.2 stays the last release.
+The one whole run of this ECO, at c836cfc (runs/eco_second_session.rst), passed
+`electrical` (worst slew 286.3 ps at SS, 284.5 ps at FF) and `slack` (setup +13.4 ps,
+hold +0.57 ps at FF), and its routed clock check read 351.0 ps and 104.2 ps. It ended
+SIGNOFF FAIL on `grid`, `routing`, `ir` and `lvs`: two leaf buffers that the ECO put
+back at their former places kept their new rows' orientation and shorted `VDD` to
+`VSS`. a833d18 puts the orientation back too; no whole run has it. The head is not
+signed off, and release 1.2 stays the last release.
 
 ## Targets
 
@@ -148,10 +149,10 @@ not measure (starting utilization, zero SLVT at every stage, insertion delay and
 No item is a fault of the command itself, so there is no `tool:` row.
 
 `make signoff` runs the sign-off command and the own checks and fails if either fails.
-The release 1.2 run's `make signoff` failed on the sign-off command (`electrical`) and on
-`check-targets` (the routed clock tree). signoff/pending lists every open miss: the
-`electrical` row, which the sign-off command reads and reports as open, and the
-project's own `clock_tree` row.
+signoff/pending lists every miss of the head's last whole run (runs/eco_second_session.rst):
+the `grid`, `routing`, `ir` and `lvs` rows, which the sign-off command reads and reports
+as open, and the project's own `clock_tree` row. Release 1.2's run failed on `electrical`
+and on the routed clock check.
 The runs before the release are in runs/table.csv.
 
 The first whole run from a clean checkout (runs/release.rst, `make signoff` at c0f3fbe)
