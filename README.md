@@ -21,6 +21,7 @@ northeast corner to the root, and the eight spokes and their branches.
 
 | Release | Commit | Run that made its figures | Verdict |
 |---|---|---|---|
+| none | 5ec2e92, an attempt at 1.3 | `make signoff SIGNOFF_RECORD=--record` in a clone of 5ec2e92 with an empty build folder, 2026-12-25 from 17:54 UTC, stopped at 23:14 UTC (runs/whole_run_a833d18.rst) | stopped in the ECO, no verdict |
 | none | c836cfc, an attempt at 1.3 | `make signoff SIGNOFF_RECORD=--record` in a clone of 1afb42d with an empty build folder, fast-forwarded to c836cfc in the global route stage, 2026-12-24 20:59 UTC to 2026-12-25 01:17 UTC (runs/eco_second_session.rst) | SIGNOFF FAIL (`grid`, `routing`, `ir`, `lvs`: two leaf buffers flipped at their old places), so no release |
 | none | 2c582b8, an attempt at 1.3 | `make signoff SIGNOFF_RECORD=--record` in a clone of 4a5dd37 fast-forwarded to 2c582b8 (runs/eco_post_route.rst) | stopped in the ECO's second session, no verdict |
 | 1.2 | the commit whose message begins "Release 1.2:" | `make signoff SIGNOFF_RECORD=--record` in a clone of bc6e787 on the first build's stages up to the final stage, 2026-12-24 07:05 to 08:05 UTC (runs/release_1_2.rst) | SIGNOFF FAIL (`electrical`, 3 pins up to 3.5 ps over the slew limit), and the own routed clock check fails, so not signed off |
@@ -95,13 +96,16 @@ does this once more, and it stops the stage without a database if any pin is ove
 slew limit. A trunk, spoke, branch or leaf cell that moves in legalization gets its
 former size, place and orientation back.
 
-The one whole run of this ECO, at c836cfc (runs/eco_second_session.rst), passed
+The last whole run that finished, at c836cfc (runs/eco_second_session.rst), passed
 `electrical` (worst slew 286.3 ps at SS, 284.5 ps at FF) and `slack` (setup +13.4 ps,
 hold +0.57 ps at FF), and its routed clock check read 351.0 ps and 104.2 ps. It ended
 SIGNOFF FAIL on `grid`, `routing`, `ir` and `lvs`: two leaf buffers that the ECO put
 back at their former places kept their new rows' orientation and shorted `VDD` to
-`VSS`. a833d18 puts the orientation back too; no whole run has it. The head is not
-signed off, and release 1.2 stays the last release.
+`VSS`. a833d18 puts the orientation back too. The one whole run that has it, at 5ec2e92
+from an empty build folder (runs/whole_run_a833d18.rst), was stopped in the ECO's
+second session when the session had to land its work, before any verdict. In its first
+session's DEF the leaf that moved, clk_leaf_59, stands in its former orientation. The
+head is not signed off, and release 1.2 stays the last release.
 
 ## Targets
 
@@ -149,9 +153,10 @@ not measure (starting utilization, zero SLVT at every stage, insertion delay and
 No item is a fault of the command itself, so there is no `tool:` row.
 
 `make signoff` runs the sign-off command and the own checks and fails if either fails.
-signoff/pending lists every miss of the head's last whole run (runs/eco_second_session.rst):
-the `grid`, `routing`, `ir` and `lvs` rows, which the sign-off command reads and reports
-as open, and the project's own `clock_tree` row. Release 1.2's run failed on `electrical`
+signoff/pending holds one row, the project's own `clock_tree` check. The `grid`,
+`routing`, `ir` and `lvs` failures of the last finished run (c836cfc) have no rows:
+a833d18 mends their cause, and until a whole run shows it, `make signoff` at the head
+reports them as failed checks if they recur. Release 1.2's run failed on `electrical`
 and on the routed clock check.
 The runs before the release are in runs/table.csv.
 
