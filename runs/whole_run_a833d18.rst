@@ -17,7 +17,7 @@ SIGNOFF_RECORD=--record`` from 17:54 UTC on 2026-12-25, with the pinned thread c
 12 for detailed routing, the final stage and the ECO; every resizer repair on one thread)
 on a machine of 15 cores (Xeon at 2.0 GHz). The checkout was not changed while it ran.
 The run was stopped at 23:14 UTC. ``bash .ci/run`` in a fresh clone of 5ec2e92 with
-an empty home folder and ``CI=true`` passed beside it, 21:03 to 21:27 UTC ("test: 5
+an empty home folder and ``CI=true`` passed beside it, 21:02 to 21:28 UTC ("test: 5
 passed, 0 failed").
 
 Stages
@@ -33,7 +33,7 @@ this run's own logs; the restitch stage's chains.tsv is the same, chain by chain
      - Figures
      - Database written (UTC)
    * - synthesis
-     - no SLVT
+     - 96,078 cells; no SLVT (vt_mix.rpt)
      - 17:59
    * - clock tree
      - 11,059 hold buffers; took 938 s
