@@ -1080,6 +1080,26 @@ def reset_core(weights):
     case.drop_optional()
     case.tile.forget(result={1: True})
 
+    # rst_n while core 1's receive engine retries a packet whose synchronized writes the
+    # bank refuses, since the words are still valid. No word of that packet may be written,
+    # then or after the release, so a plain send afterwards reads the words stored before.
+    # A one-flit packet then leaves three of the engine's four slots unused, and its
+    # receive must end.
+    case.info("rst_n while a receive is refused")
+    program = put_words(case, 1, 6, 0x3D0, random_words(rng, 8), sync=1, count=1)
+    case.data_packet(6, random_words(rng, 8))
+    program += [receive(0x3D0, 6, sync=1, count=1), halt()]
+    case.load_program(1, program)
+    case.start(1)
+    case.go()
+    case.mark()
+    case.wait_event(EVENT_DATA_FLITS_IN, 10)
+    case.wait(100)
+    case.core_reset()
+    case.data_packet(7, random_words(rng, 2))
+    run_programs(case, {1: [send(0x3D0, 8, 0x38, 8), receive(0x3D8, 7), send(0x3D8, 2, 0x38, 8), halt()]},
+                 "words kept by the refused receive")
+
     # Shift while both cores stream to their arrays and send; every domain is reset after it
     case.info("shift during traffic")
     case.load_program(0, mvm_program(case, 0, 0, 0x000, 0x35, 5, hm.ACT_RELU, 7, 6))
