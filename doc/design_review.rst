@@ -414,10 +414,11 @@ release 1.0 at 0e50ad7, whose bench holds these cases.
      - pass, also on the final netlist
 
 The rows below come from ``signoff run signoff/huasco_tile.toml --only
-lock,design,bench,coverage,mutants`` (build/signoff/function) at d8fa9b0, and from ``make
-test-resets``, the project's own reset edge bench, at 5989d03. The column Release run
-gives the sign-off checks ``bench`` and ``gatesim`` of the release run of release 1.2
-(run record "Release 1.2 runs: the synchronized reset assertion").
+lock,design,bench,coverage,mutants`` (build/signoff/function) at d8fa9b0, the row of a
+refused receive from the same command at c1b57cf, and from ``make test-resets``, the
+project's own reset edge bench, at 5989d03. The column Release run gives the sign-off
+checks ``bench`` and ``gatesim`` of the release run of release 1.2 (run record
+"Release 1.2 runs: the synchronized reset assertion").
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +442,17 @@ gives the sign-off checks ``bench`` and ``gatesim`` of the release run of releas
        ADC FIFO before its core-side hold (``no_beat_lost`` in the first transfer
        reset); pass at d8fa9b0
      - pass, also on the final netlist
+   * - ``rst_n`` while a receive is refused
+     - ``reset_core`` (rst_n while a receive is refused)
+     - Core 1 receives 8 words with ``sync`` and count 1, then a second packet into the
+       same words, which the bank refuses while core 1's receive engine retries them.
+       ``rst_n`` falls 100 cycles after the tile has taken both packets' 10 data flits.
+       After the release a plain ``send`` of the 8 words must carry the first packet's
+       words, and a receive of a one-flit packet must end and its words be sent.
+     - covered
+     - fail with the reset of the receive engine's ``pending`` or ``waiting`` bits
+       taken out; pass at c1b57cf
+     - not run: no release run has this case
    * - Shift with loads in flight
      - ``shift``
      - Both cores run the workload loop with words of 16-word loads waiting in their

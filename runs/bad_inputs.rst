@@ -379,3 +379,30 @@ register, and on the 17th data flit, for which the tile holds no credit::
    ERROR cycle 1663: packet differs from the model, header 09090c23380000000000000000000000
    ERROR cycle 21475: timed out after 20000 cycles: 1 packets and 0 MVMs missing, 0 data and 0 configuration flits unsent
 
+
+Receive engine state at ``rst_n``
+---------------------------------
+
+The case "rst_n while a receive is refused" of ``reset_core`` (c1b57cf) was run with
+``signoff run signoff/huasco_tile.toml --only design,bench`` on a copy of the tree
+outside the repository, with every ``assert property`` of the RTL taken out, as the
+mutants check simulates the RTL, and with one reset of ``tile_net_dma_receive`` taken
+out at a time. Without ``pending <= '0``, the refused packet's words in slot 2 of both
+banks were written after the release, and the plain send read them (flit 3 of 5)::
+
+   ERROR cycle 3624: packet differs from the model, header 07002023d00000000000000000000000
+     expected 455261ae463a20bab1827a68bda3a9c8 mask ffffffffffffffffffffffffffffffff
+     received f8b2c075069ad2c87e812af81e160777
+
+With the reset 101, 102, 103 and 104 cycles after the flits instead of 100, the same run
+failed in the same way each time. With the committed cases of 302c0ac, which lack this
+case, the bench passed 17 of 17 with the same fault. Without ``waiting <= '0``, three
+slots stayed waiting after the release, and the one-flit receive never ended::
+
+   ERROR cycle 23544: timed out after 20000 cycles: 2 packets and 0 MVMs missing, 0 data and 0 configuration flits unsent
+
+Without ``active <= 1'b0`` the run failed too. Without ``last_seen <= 1'b0`` or
+``arrival <= '0`` every run passed. What either register feeds is used only while
+``active`` is set or a flit arrives, and the edge that sets ``active`` also clears both,
+before the first flit of the command can arrive. That no output can show these two is
+reasoned from the RTL; no proof was run.

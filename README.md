@@ -107,6 +107,11 @@ second session when the session had to land its work, before any verdict. In its
 session's DEF the leaf that moved, clk_leaf_59, stands in its former orientation. The
 head is not signed off, and release 1.2 stays the last release.
 
+The head's bench adds a case to `reset_core`: `rst_n` while core 1's receive engine
+retries words that the bank refuses (doc/design_review.rst, Reset cases;
+runs/bad_inputs.rst, Receive engine state at `rst_n`). The RTL is release 1.2's, and no
+release run has this case.
+
 ## Targets
 
 Figures are from the release 1.2 run (runs/release_1_2.rst), `make signoff
