@@ -451,8 +451,9 @@ checks ``bench`` and ``gatesim`` of the release run of release 1.2 (run record
        words, and a receive of a one-flit packet must end and its words be sent.
      - covered
      - fail with the reset of the receive engine's ``pending`` or ``waiting`` bits
-       taken out; pass at c1b57cf
-     - not run: no release run has this case
+       taken out; pass at c1b57cf, also on the synthesized netlist (``gatesim``, four
+       starts, at 39d2612)
+     - not run: no release run has this case, and no final netlist has run it
    * - Shift with loads in flight
      - ``shift``
      - Both cores run the workload loop with words of 16-word loads waiting in their
