@@ -23,3 +23,4 @@ release_1_2,clone of bc6e787 (release 1.2) on the first build's stages to the fi
 eco_post_route,clone of 4a5dd37 fast-forwarded to a18248f and 2c582b8 (release 1.3 attempt; not released),ECO second session (stopped; no sign-off run),+17.3 (SS; first session of 2c582b8; flow extraction),not read,833.3,-0.5 (FF; first session of 2c582b8; flow extraction),not read,0 (first session detailed route),not read,eco_post_route.rst
 eco_second_session,clone of 1afb42d fast-forwarded to c836cfc in the global route stage (release 1.3 attempt; not released),ECO (routed; whole sign-off run; SIGNOFF FAIL on grid routing ir lvs),+13.4 (SS extracted),0.0,834.3 (ECO flow extraction),+0.57 (FF extracted),0 (global route),0 (sign-off drc),15608 (sign-off cell area),eco_second_session.rst
 whole_run_a833d18,clone of 5ec2e92 with an empty build folder (release 1.3 attempt; stopped in the ECO second session; not released),ECO first session (stopped; no sign-off run),+17.3 (SS; first session; flow extraction),0.0,833.3,-0.5 (FF; first session; flow extraction),0 (global route),0 (first session detailed route),not read,whole_run_a833d18.rst
+release_1_3,clone of 5665971 with an empty build folder (release 1.3),ECO (routed; whole sign-off run; SIGNOFF PASS),+13.4 (SS extracted),0.0,834.3 (ECO flow extraction),+0.57 (FF extracted),0 (global route),0 (sign-off drc),15608 (sign-off cell area),release_1_3.rst
