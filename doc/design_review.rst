@@ -57,6 +57,16 @@ checkout"), whose results are in the column Release run.
        synthesized and on the final netlist from each fill, the reset cases included;
        the whole run ended SIGNOFF FAIL (clocks: clock-pin slew at TT), and the own
        routed clock tree check failed
+   * - release run of release 1.3: ``make signoff SIGNOFF_RECORD=--record`` in a clone
+       with an empty build folder, with the sign-off checks ``bench``, ``coverage``,
+       ``mutants`` and ``gatesim`` on the synthesized and the final netlist (run record
+       "Release 1.3 run: the ECO's second session and the restored orientation")
+     - 5665971
+     - 17 of 17 bench items pass, ``bench_mvm_cycles`` 79.89; 100% of lines and of
+       branches, 30 of 30 mutants and 20 of 20 control mutants; 12 of 12 runs pass on
+       the synthesized and on the final netlist from each fill, the reset cases
+       included; the whole run ended SIGNOFF PASS, and the own routed clock tree check
+       failed
 
 First review
 ------------
@@ -417,8 +427,8 @@ The rows below come from ``signoff run signoff/huasco_tile.toml --only
 lock,design,bench,coverage,mutants`` (build/signoff/function) at d8fa9b0, the row of a
 refused receive from the same command at c1b57cf, and from ``make test-resets``, the
 project's own reset edge bench, at 5989d03. The column Release run gives the sign-off
-checks ``bench`` and ``gatesim`` of the release run of release 1.2 (run record
-"Release 1.2 runs: the synchronized reset assertion").
+checks ``bench`` and ``gatesim`` of the release run of release 1.3 (run record
+"Release 1.3 run: the ECO's second session and the restored orientation").
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +463,7 @@ checks ``bench`` and ``gatesim`` of the release run of release 1.2 (run record
      - fail with the reset of the receive engine's ``pending`` or ``waiting`` bits
        taken out; pass at c1b57cf, also on the synthesized netlist (``gatesim``, four
        starts, at 39d2612)
-     - not run: no release run has this case, and no final netlist has run it
+     - pass, also on the final netlist
    * - Shift with loads in flight
      - ``shift``
      - Both cores run the workload loop with words of 16-word loads waiting in their

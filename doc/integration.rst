@@ -7,16 +7,14 @@ macros. You integrate it from its hand-off views alone. The behaviour at the por
 specified in the Huasco tile interface, and the reasons behind the floorplan and the
 budgets are given in the Huasco tile specification.
 
-Every measured figure below names the run that measured it. The views of release 1.2
-are those that its release run built (run record "Release 1.2 runs: the synchronized
-reset assertion", section Runs), and the figures below come from that run unless they
-name another. The tile is not signed off. The sign-off command fails on the slew of three
-clock-gate enable pins in ``u_net_rx/u_entry_gate`` (320.8 ps at SS and 323.5 ps at FF
-against 320 ps), and the routed clock tree misses the specification's insertion delay
-and skew (section Clocks). Figures of the
-views' checks that name an earlier database come from the views written from the first
-routed tile (run records "Project checks on bad inputs", section "Hand-off view checks",
-and "Port timing of the timing models").
+Every measured figure below names the run that measured it. The views of release 1.3
+are those that its release run built (run record "Release 1.3 run: the ECO's second
+session and the restored orientation", section Run), and the figures below come from
+that run unless they name another. The sign-off command ends ``SIGNOFF PASS`` on that
+run. The routed clock tree misses the specification's insertion delay and skew (section
+Clocks). Figures of the views' checks that name an earlier database come from the views
+written from the first routed tile (run records "Project checks on bad inputs", section
+"Hand-off view checks", and "Port timing of the timing models").
 
 Views
 -----
@@ -60,10 +58,9 @@ from x = 229.77 um to the east edge holds no shape of the tile.
 
 Every signal pin is a rectangle 24 nm wide and 84 nm deep on the die edge. The placer sets the pin
 positions within each edge's range in every run, so take them from the release
-abstract. In the abstract of release 1.1 they lie as follows (pin centres). The pin
-positions of the release 1.2 abstract were not read.
+abstract. In the abstract of release 1.3 they lie as follows (pin centres).
 
-.. list-table:: Pin map of release 1.1
+.. list-table:: Pin map of release 1.3
    :header-rows: 1
 
    * - Edge
@@ -75,7 +72,7 @@ positions of the release 1.2 abstract were not read.
      - M5
      - ``net_rx_*``, ``net_tx_*``
      - 266
-     - x = 81.0 to 159.0 um
+     - x = 80.46 to 158.99 um
    * - north, east end
      - M5
      - ``clk``
@@ -85,18 +82,18 @@ positions of the release 1.2 abstract were not read.
      - M5
      - ``dac0_*``, ``adc0_*``, ``adc0_clk``
      - 197
-     - x = 1.9 to 86.2 um
+     - x = 1.93 to 86.22 um
    * - south, east half
      - M5
      - ``dac1_*``, ``adc1_*``, ``adc1_clk``
      - 197
-     - x = 161.6 to 198.1 um
+     - x = 161.87 to 204.40 um
    * - west
      - M4
      - ``rst_n``, ``rst_adc0_n``, ``rst_adc1_n``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - 37
-     - y = 4.5 to 82.8 um
+     - y = 4.52 to 82.76 um
 
 ``scripts/views/check_lef.py`` holds the abstract to this plan and to the stream: the
 edges, layers and counts above, the clock pin in the east fifth of the north edge, each
@@ -142,7 +139,7 @@ insertion delay. The specification limits it to 350 ps and the skew to 80 ps at 
 release run meets both limits after the tree stage but misses both once routed, so
 budget for the routed figures:
 
-.. list-table:: Core clock arrival at SS, release run of release 1.2
+.. list-table:: Core clock arrival at SS, release run of release 1.3
    :header-rows: 1
 
    * - Figure
@@ -150,24 +147,24 @@ budget for the routed figures:
      - Run
    * - insertion delay after the tree stage (own check, estimate)
      - 305.9 ps
-     - run record "Release 1.2 runs: the synchronized reset assertion"
+     - run record "Release 1.3 run: the ECO's second session and the restored orientation"
    * - skew after the tree stage (own check, latest late less earliest early)
      - 76.7 ps
      - same run
    * - insertion delay and skew, routed and extracted (own check)
-     - 360.7 ps, 125.1 ps
+     - 351.0 ps, 104.2 ps
      - same run
    * - mean arrival at the registers, routed and extracted (sign-off)
-     - 301.7 ps
+     - 302.4 ps
      - same run
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of the SS model
-     - 237.1 and 250.0 ps (min, rise and fall), 330.9 and 343.7 ps (max)
+     - 248.9 and 263.0 ps (min, rise and fall), 321.7 and 336.6 ps (max)
      - same run
 
 The model's figures are taken on the routed and extracted tile without OCV, while the
 tree stage's figures rest on placement parasitics. The specification limits the slew at
 every clock pin to 60 ps at TT. In the release run the worst clock pin, a flip-flop of
-core 0's load, store and copy engine, reads 58.3 ps, and none of the 19,561 clock pins
+core 0's load, store and copy engine, reads 57.5 ps, and none of the 19,561 clock pins
 is over.
 Setup and hold at every corner were timed with these slews and pass. The timing models give the insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, and their
@@ -205,7 +202,7 @@ Test
 The tile has 16 scan chains: chains 0 to 13 shift on ``clk``, chain 14 on ``adc0_clk``
 and chain 15 on ``adc1_clk``. After the clock tree the restitch stage orders the
 flip-flops of each chain by clock leaf, which changes the lengths of the chains on
-``clk``. Their lengths in the netlist of release 1.2 (``chains.tsv`` of the restitch
+``clk``. Their lengths in the netlist of release 1.3 (``chains.tsv`` of the restitch
 stage of the release run) are:
 
 .. list-table::
@@ -256,17 +253,18 @@ If your bump array falls differently on the tile, the drop must be measured agai
 
 The drop limit is 3% of 0.63 V at SS, 18.9 mV on each rail. The release run measured
 power on the workload's activity at SS and the static drop with the feed points at the
-bump sites (run record "Release 1.2 runs: the synchronized reset assertion"):
+bump sites (run record "Release 1.3 run: the ECO's second session and the restored
+orientation"):
 
-.. list-table:: Power and drop, workload at SS, release run of release 1.2
+.. list-table:: Power and drop, workload at SS, release run of release 1.3
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power (mW)
-     - 27.72
+     - 27.71
    * - clock tree, registers, logic (mW)
-     - 4.23, 6.46, 5.66
+     - 4.24, 6.45, 5.66
    * - SRAMs (mW)
      - 11.36, from the specification's SRAM figures (sign-off reads run-time copies of the
        kit's SRAM views without their own power)
@@ -275,7 +273,7 @@ bump sites (run record "Release 1.2 runs: the synchronized reset assertion"):
    * - static drop on ``VDD``
      - 8.94 mV, 1.42%, worst at the receive buffer's SRAM clock buffer on the north edge
    * - static drop on ``VSS``
-     - 7.18 mV, 1.14%, worst at branch buffer 4 of the clock tree
+     - 7.17 mV, 1.14%, worst at branch buffer 4 of the clock tree
 
 The first whole run from a clean checkout (run record "Release run from a clean
 checkout") counted the SRAM power twice (62.9 mW, with the kit views' own power) and
@@ -368,8 +366,8 @@ These limits remain, because a Liberty model of this kind cannot represent them:
 The hand-off SDC is for timing the tile's netlist with its SPEF. It loads with the
 netlist and the kit's Liberty alone and sources nothing (``make views-check-sdc``).
 Its port delays count from a reference pin, the register nearest the mean arrival
-of its clock, and its head lists those mean arrivals at SS. In the SDC of release 1.2
-they are 301.7 ps on ``clk``, 217.9 ps on ``adc0_clk`` and 195.3 ps on ``adc1_clk``; for
+of its clock, and its head lists those mean arrivals at SS. In the SDC of release 1.3
+they are 302.4 ps on ``clk``, 218.0 ps on ``adc0_clk`` and 195.5 ps on ``adc1_clk``; for
 the first routed tile, whose tree was an earlier one, they were 463.3, 242.6 and
 214.7 ps.
 

@@ -734,8 +734,8 @@ about 30 ps even lightly loaded, while splitting a run of length L saves 0.19 rc
 (about 6 ps on the 172 um trunk). The tree therefore has no repeater. The spokes cost
 about 36 ps of buffer delay, which the shorter root net pays back only in part, and four
 quadrant buffers in their place would have added one ``BUFx24`` stage (about 45 ps). The
-tree as built in release 1.2, and its figures on routed wire, are given in `As built in
-release 1.2`_; the tile misses both limits there.
+tree as built in release 1.3, and its figures on routed wire, are given in `As built in
+release 1.3`_; the tile misses both limits there.
 
 Workload loop
 -------------
@@ -1141,15 +1141,15 @@ Power for the drop is taken at SS, the corner of the limit, on the final netlist
 extracted parasitics and the activity of the whole workload run (``+test=workload``),
 and the SRAMs add the figures in `IR drop`_.
 
-As built in release 1.2
+As built in release 1.3
 -----------------------
 
 This section gives the floorplan, the grid and the clock tree as the release run of
-release 1.2 built them (run record "Release 1.2 runs: the synchronized reset assertion",
-section Runs), and derives their sizes and margins from that run's figures. The
-floorplan and the grid are those of release 1.1. The tile is not signed off. The
-sign-off command fails on the slew of three clock-gate enable pins, and the routed clock
-tree misses the insertion delay and skew of the core clock.
+release 1.3 built them (run record "Release 1.3 run: the ECO's second session and the
+restored orientation", section Run), and derives their sizes and margins from that run's
+figures. The floorplan and the grid are those of release 1.1. The sign-off command ends
+``SIGNOFF PASS`` on this run, and the routed clock tree misses the insertion delay and
+skew of the core clock.
 
 Floorplan as built
 ~~~~~~~~~~~~~~~~~~
@@ -1175,13 +1175,12 @@ count, and the ten SRAMs) with 12,840.5 um² of standard cells.
      - 231.93 x 156.06 um, 36,195 um²
 
 The SRAMs, pins and regions stand as in `Floorplan`_. The pins lie on the edges that the
-plan gives. The pin spans below are those of release 1.1, since the pin positions of
-release 1.2 were not read. The array ports of core 0 span x = 1.9 to 86.2 um and those
-of core 1 x = 161.6 to 198.1 um on the south edge, the network ports x = 81.0 to
-159.0 um and the clock pin x = 211.98 um on the north edge, and the reset, mode and scan
-ports y = 4.5 to 82.8 um on the west edge. After the repairs of the global route stage
-the design area is 21,417 um² (62% of the core), and sign-off counts 15,611.7 um² of
-standard cells with fill and taps left out.
+plan gives. In the abstract of the release run the array ports of core 0 span x = 1.93 to
+86.22 um and those of core 1 x = 161.87 to 204.40 um on the south edge, the network ports
+x = 80.46 to 158.99 um and the clock pin x = 211.98 um on the north edge, and the reset,
+mode and scan ports y = 4.52 to 82.76 um on the west edge (pin centres). After the
+repairs of the global route stage the design area is 21,417 um² (62% of the core), and
+sign-off counts 15,607.9 um² of standard cells with fill and taps left out.
 
 Grid as built
 ~~~~~~~~~~~~~
@@ -1204,7 +1203,7 @@ Grid as built
      - M5 to M6, M5 to M8 in stacks of at most 8 rows, M8 to M9
 
 The supply enters at the 15 bump sites of `Bump sites`_. The release run measured
-27.72 mW at SS on the workload, 44.0 mA for each rail at 0.63 V, or 6.3 mA for each of
+27.71 mW at SS on the workload, 44.0 mA for each rail at 0.63 V, or 6.3 mA for each of
 the 7 ``VDD`` sites and 5.5 mA for each of the 8 ``VSS`` sites on average. The drop
 against the limit of 18.9 mV:
 
@@ -1216,15 +1215,16 @@ against the limit of 18.9 mV:
      - Margin
    * - ``VDD``
      - 8.94 mV (1.42%), at the receive buffer's SRAM clock buffer on the north edge
+       (``u_net_rx/u_buffer_high/u_macro_clock_buffer``)
      - 9.96 mV
    * - ``VSS``
-     - 7.18 mV (1.14%), at branch buffer 4
-     - 11.72 mV
+     - 7.17 mV (1.14%), at branch buffer 4
+     - 11.73 mV
 
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Core clock tree cells as built (ECO netlist)
+.. list-table:: Core clock tree cells as built (netlist of the hand-off views)
    :header-rows: 1
 
    * - Level
@@ -1238,12 +1238,11 @@ Clock tree as built
    * - leaves
      - 122, ``BUFx4`` to ``BUFx16f`` after balancing
    * - clock-gate clones
-     - 850, ``ICGx1`` to ``ICGx5`` (99 ``ICGx5``) and 7 ``ICGx8DC``
+     - 850, ``ICGx1`` to ``ICGx5`` (104 ``ICGx5``) and 5 ``ICGx8DC``
    * - group buffers of the free flip-flops
      - 220, ``BUFx2`` to ``BUFx5``
    * - delay buffers ahead of early gates and groups
-     - 436 ``BUFx2``: 207 from the tree stage, 235 from the global route stage, less a
-       net 6 from the ECO, which removed 13 and added 7
+     - 436: 410 ``BUFx2`` and 26 ``BUFx3``
 
 The tree stage's check on its own estimate reads 305.9 ps of insertion delay and 76.7 ps
 of skew at SS, within 350 and 80 ps, and 49.3 ps of clock-pin slew at TT. After the
@@ -1252,17 +1251,18 @@ arrivals of 51.9 ps at the trunk buffer, 112.1 ps at the root, 144.0 to 155.9 ps
 spokes, 196.0 to 211.7 ps at the branches, 242.4 to 285.5 ps at the leaves and 276.5 to
 360.0 ps at the gates.
 
-On the routed and extracted tile the same check reads 360.7 ps of insertion delay and
-125.1 ps of skew, 10.7 ps and 45.1 ps over the limits. The late arrivals spread over
-88.0 ps, where `Clock tree stages`_ leaves 51 ps once the derates have taken their 29 ps.
-The latest sink lies behind branch 2, leaf 28 (a ``BUFx4``) and group buffer 47. From
-branch 2's output to leaf 28's output the path reads 102.3 ps, wire and leaf together,
-against 46 ps in the stage table, and from leaf 28's output to the group buffer's output
-63.7 ps against 55 ps. On the flow's extraction after the ECO, the late arrivals behind
-branch 2 reach 360.7 ps, while those of the other seven branches end by 354.4 ps.
-Branch 7's earliest late arrival, 274.2 ps, sets the other end of the skew. The worst
-clock-pin slew at TT is 58.3 ps, on a flip-flop of core 0's load, store and copy engine
-(``u_mu``), and no clock pin is over 60 ps.
+On the routed and extracted tile the same check reads 351.0 ps of insertion delay and
+104.2 ps of skew, 1.0 ps and 24.2 ps over the limits. The late arrivals spread over
+65.3 ps (285.7 to 351.0 ps), where `Clock tree stages`_ leaves 51 ps once the derates
+have taken their 29 ps. The latest sink lies behind branch 2, leaf 26 (a ``BUFx5``), the
+delay buffer clk_delay_281 and a clock gate in receive engine 0 of the network DMA
+(``u_net_dma``). From branch
+2's output to leaf 26's output the path reads 85.1 ps, wire and leaf together, against
+46 ps in the stage table. On the ECO's own extraction the late arrivals of the eight
+branches end between 341.8 ps (branch 3) and 351.0 ps (branch 2). The earliest early
+arrival, 246.8 ps, sets the other end of the skew. The worst clock-pin slew at TT is
+57.5 ps, on a flip-flop of core 0's load, store and copy engine (``u_mu``), and no clock
+pin is over 60 ps.
 
 Margins at release
 ~~~~~~~~~~~~~~~~~~
@@ -1275,42 +1275,37 @@ Margins at release
      - Limit
      - Margin
    * - setup on ``clk`` at SS, routed and extracted
-     - +12.8 ps
+     - +13.4 ps
      - 0
-     - 12.8 ps, 1.0% of the period
+     - 13.4 ps, 1.1% of the period
    * - hold at FF
-     - +0.59 ps
+     - +0.57 ps
      - 0
-     - 0.59 ps, beside the 10 ps of hold uncertainty
+     - 0.57 ps, beside the 10 ps of hold uncertainty
    * - setup on ``adc0_clk`` and ``adc1_clk`` at SS
-     - +981.0 and +833.1 ps
+     - +979.5 and +834.3 ps
      - 0
      - 39% and 33% of the period
    * - port registers on ``clk`` from the mean arrival at SS
-     - 31.3 ps
+     - 23.2 ps
      - 62.5 ps
-     - 31.2 ps
+     - 39.3 ps
    * - slew at SS and FF
-     - 320.8 ps and 323.5 ps, on the enable pins of ``u_icg``, ``u_icg_clone_1`` and
-       ``u_icg_clone_3`` in ``u_net_rx/u_entry_gate``
+     - 286.3 ps and 284.5 ps
      - 320 ps
-     - missed by 0.8 and 3.5 ps
+     - 33.7 and 35.5 ps
    * - static drop, worst rail
      - 1.42%
      - 3%
      - 1.58 points
    * - insertion delay and skew at SS, routed
-     - 360.7 and 125.1 ps
+     - 351.0 and 104.2 ps
      - 350 and 80 ps
-     - missed by 10.7 and 45.1 ps
+     - missed by 1.0 and 24.2 ps
    * - clock-pin slew at TT
-     - 58.3 ps
+     - 57.5 ps
      - 60 ps
-     - 1.7 ps
-
-The enable pins miss their limit because the ECO's full reroute lengthened their net
-after its slew repair had left the net alone (run record "Release 1.2 runs: the
-synchronized reset assertion", section Electrical miss).
+     - 2.5 ps
 
 Size
 ----

@@ -10,7 +10,7 @@ macros, as one flat level.
 
 ![Routed tile](runs/routed.png)
 
-The picture shows the cells of the routed tile of release 1.2 (runs/release_1_2.rst):
+The picture shows the cells of the routed tile of release 1.3 (runs/release_1_3.rst):
 the shared-memory banks face each other in the middle of the south edge with their
 attribute SRAMs above them, the receive-buffer SRAMs stand on the north edge, and each
 core's instruction SRAM and register file stand at its outer edge. runs/clock_tree.png
@@ -21,6 +21,7 @@ northeast corner to the root, and the eight spokes and their branches.
 
 | Release | Commit | Run that made its figures | Verdict |
 |---|---|---|---|
+| 1.3 | the commit whose message begins "Release 1.3:" | `make signoff SIGNOFF_RECORD=--record` in a clone of 5665971 with an empty build folder, 2026-12-26 18:11 to 22:55 UTC (runs/release_1_3.rst) | SIGNOFF PASS; the own routed clock check fails (351.0 ps and 104.2 ps, listed in signoff/pending) |
 | none | 5ec2e92, an attempt at 1.3 | `make signoff SIGNOFF_RECORD=--record` in a clone of 5ec2e92 with an empty build folder, 2026-12-25 from 17:54 UTC, stopped at 23:14 UTC (runs/whole_run_a833d18.rst) | stopped in the ECO, no verdict |
 | none | c836cfc, an attempt at 1.3 | `make signoff SIGNOFF_RECORD=--record` in a clone of 1afb42d with an empty build folder, fast-forwarded to c836cfc in the global route stage, 2026-12-24 20:59 UTC to 2026-12-25 01:17 UTC (runs/eco_second_session.rst) | SIGNOFF FAIL (`grid`, `routing`, `ir`, `lvs`: two leaf buffers flipped at their old places), so no release |
 | none | 2c582b8, an attempt at 1.3 | `make signoff SIGNOFF_RECORD=--record` in a clone of 4a5dd37 fast-forwarded to 2c582b8 (runs/eco_post_route.rst) | stopped in the ECO's second session, no verdict |
@@ -30,38 +31,47 @@ northeast corner to the root, and the eight spokes and their branches.
 | none | a7d4683, an attempt at 1.1 | `make signoff` in a clone of ba1ba57 fast-forwarded before the ECO (runs/routed_balance.rst) | SIGNOFF FAIL (`slack` -0.8 ps, `electrical` 9 pins at FF), so no release |
 | withdrawn | ac7050a, message "Release 1.0: the first make signoff ..." | `make signoff` at c0f3fbe (runs/release.rst) | SIGNOFF FAIL, then OPEN; superseded by 91373a3 and no release |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 changes the RTL so that every reset reaches the logic in step with its clock
-(Changes in release 1.2), and the tile was synthesized and laid out again. Its figures
-come from one `make signoff SIGNOFF_RECORD=--record` in a clone of bc6e787, 07:05 to
-08:05 UTC, whose build folder held an earlier build's stages up to the final stage; make
-took those as done, since their inputs' content had not changed, and ran the ECO, the
-views, the sign-off command and the own checks (runs/release_1_2.rst). The commits after
-bc6e787 add the crossing fix of 2c47265, which the sign-off configuration of that run
-already had, documents, run records and f0720d1, whose ECO aims 20% under each slew
-limit. The release run did not have f0720d1; its ECO ran only as the probe below. The hand-off views are the ones that run built.
+Release 1.3 has the RTL, the constraints and every stage up to the final stage of
+release 1.2, and a new ECO (Changes in release 1.3). Its figures come from one `make
+signoff SIGNOFF_RECORD=--record` in a clone of 5665971 with an empty build folder, from
+18:11 to 22:55 UTC on 2026-12-26, in which every stage ran from synthesis on and the
+checkout was not changed (runs/release_1_3.rst). The release commit adds this run's
+records and documents to 5665971 and restates the reason of the one row of
+signoff/pending with this run's figures; it changes no file that the flow reads. The
+hand-off views are the ones that run built.
 
-The sign-off command ended `SIGNOFF FAIL huasco_tile (not signed off): 27 passed; failed:
-electrical`. **The tile is not signed off.** Both misses stand in signoff/pending:
+The sign-off command ended `SIGNOFF PASS huasco_tile: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`. `signoff run signoff/huasco_tile.toml --release` on the same database, in the same clone after the run, ended `SIGNOFF PASS huasco_tile: 29 passed`, its `record` check comparing the run's figures with runs/signoff.csv. The tile is signed
+off by the sign-off command. One target of the specification, which only the project's
+own check measures, is missed, and it stands in signoff/pending:
 
 | Open miss | Release run | Cause and next step |
 |---|---|---|
-| Slew at three clock-gate SE pins of `u_net_rx/u_entry_gate` on `test_mode`, limit 320 ps | 320.8 ps at SS, 323.5 ps at FF | The net's `BUFx24` driver cannot step, and the ECO's `repair_design`, which times nets on its own estimate, left the net alone before the ECO's full reroute lengthened it. The head's ECO reads the extraction of its own route in a second session, splits each net still over 310 ps and stops the stage if any pin is over its limit (Work after release 1.2); its one whole run passed `electrical`, with 286.3 ps worst. |
-| Core clock insertion and skew at SS (own check, routed and extracted), limits 350 and 80 ps | 360.7 ps and 125.1 ps | The latest sink lay behind branch 2's 102 ps of routed net to leaf 28 and that leaf's 64 ps. The head's ECO balances again on the extraction of its own route (Work after release 1.2); its one whole run read 351.0 ps and 104.2 ps. |
+| Core clock insertion and skew at SS (own check, routed and extracted), limits 350 and 80 ps | 351.0 ps and 104.2 ps, within release 1.1's 353.2 ps and 105.9 ps | The latest sink, at 351.0 ps, lies behind branch 2, whose routed net to leaf 26 and that leaf take 85.1 ps, and behind a delay buffer that adds 34.8 ps. The late arrivals spread over 65.3 ps (285.7 to 351.0 ps), and the earliest early arrival is 246.8 ps. Next: balance the late arrivals on the routed tree and bring the early side closer to the late side. |
 
-The sign-off command's own `clock_skew_ns` on the same database is 78.6 ps. It counts the
+The sign-off command's own `clock_skew_ns` on the same database is 58.4 ps. It counts the
 spread of the midpoints between early and late arrival over the flip-flops only, while
 the project's check takes the latest late arrival less the earliest early one over
 flip-flops and SRAM pins (specification, Skew figures).
 
-| Figure | Release 1.1 run | Release 1.2 run |
-|---|---|---|
-| Sign-off verdict | PASS | FAIL on `electrical` |
-| Setup at SS, hold at FF | +20.6 ps, +1.75 ps | +12.8 ps, +0.59 ps |
-| Clock-pin slew at TT | 53.1 ps, none over | 58.3 ps, none over |
-| Own routed clock check, insertion and skew | 353.2 ps and 105.9 ps | 360.7 ps and 125.1 ps |
-| IR drop, power | 1.46%, 27.56 mW | 1.42%, 27.72 mW |
+| Figure | Release 1.1 run | Release 1.2 run | Release 1.3 run |
+|---|---|---|---|
+| Sign-off verdict | PASS | FAIL on `electrical` | PASS |
+| Setup at SS, hold at FF | +20.6 ps, +1.75 ps | +12.8 ps, +0.59 ps | +13.4 ps, +0.57 ps |
+| Worst slew at SS and FF (limit 320 ps) | 312.1 ps, 306.5 ps | 320.8 ps, 323.5 ps | 286.3 ps, 284.5 ps |
+| Clock-pin slew at TT | 53.1 ps, none over | 58.3 ps, none over | 57.5 ps, none over |
+| Own routed clock check, insertion and skew | 353.2 ps and 105.9 ps | 360.7 ps and 125.1 ps | 351.0 ps and 104.2 ps |
+| IR drop, power | 1.46%, 27.56 mW | 1.42%, 27.72 mW | 1.42%, 27.71 mW |
+
+## Release 1.2
+
+Release 1.2 is the commit whose message begins "Release 1.2:" (runs/release_1_2.rst). It
+changed the RTL so that every reset reaches the logic in step with its clock (Changes in
+release 1.2). Its sign-off command ended `SIGNOFF FAIL huasco_tile (not signed off): 27
+passed; failed: electrical`, on three clock-gate SE pins on `test_mode` at 320.8 ps at
+SS and 323.5 ps at FF against 320 ps, and its routed clock read 360.7 ps and 125.1 ps.
 
 ## Release 1.1
 
@@ -82,71 +92,42 @@ the restitch stage and then differed from the global route stage's repairs on, e
 routed clock of 358.9 ps and 117.9 ps. runs/repeat.rst traced that difference to
 `repair_design` at eight threads, which every stage now runs on one thread instead.
 
-## Work after release 1.2
-
-The head has the RTL and the stages up to the final stage of release 1.2, and a new ECO.
-`make eco` runs two sessions. The first balances the clock by size steps that the
-session times on the final stage's extraction, repairs slew 20% under each limit, then
-setup and hold, and routes every signal net again. The second reads the extraction of
-that route. It balances the clock again, removes the delay buffer ahead of each cell
-still late where the skew does not grow, sizes up the drivers of pins over 310 ps and
-splits each net that it cannot mend so, repairs hold with 6 ps of margin, routes every
-signal net again and extracts. While pins stay over 310 ps or hold at FF is negative it
-does this once more, and it stops the stage without a database if any pin is over its
-slew limit. A trunk, spoke, branch or leaf cell that moves in legalization gets its
-former size, place and orientation back.
-
-The last whole run that finished, at c836cfc (runs/eco_second_session.rst), passed
-`electrical` (worst slew 286.3 ps at SS, 284.5 ps at FF) and `slack` (setup +13.4 ps,
-hold +0.57 ps at FF), and its routed clock check read 351.0 ps and 104.2 ps. It ended
-SIGNOFF FAIL on `grid`, `routing`, `ir` and `lvs`: two leaf buffers that the ECO put
-back at their former places kept their new rows' orientation and shorted `VDD` to
-`VSS`. a833d18 puts the orientation back too. The one whole run that has it, at 5ec2e92
-from an empty build folder (runs/whole_run_a833d18.rst), was stopped in the ECO's
-second session when the session had to land its work, before any verdict. In its first
-session's DEF the leaf that moved, clk_leaf_59, stands in its former orientation. The
-head is not signed off, and release 1.2 stays the last release.
-
-The head's bench adds a case to `reset_core`: `rst_n` while core 1's receive engine
-retries words that the bank refuses (doc/design_review.rst, Reset cases;
-runs/bad_inputs.rst, Receive engine state at `rst_n`). The RTL is release 1.2's, and no
-release run has this case.
-
 ## Targets
 
-Figures are from the release 1.2 run (runs/release_1_2.rst), `make signoff
-SIGNOFF_RECORD=--record` in a clone of bc6e787, unless the row says otherwise.
+Figures are from the release 1.3 run (runs/release_1_3.rst), `make signoff
+SIGNOFF_RECORD=--record` in a clone of 5665971 with an empty build folder, unless the row
+says otherwise.
 
 | Target (the specification's) | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | +12.8 ps | sign-off `slack`, release run, bc6e787 |
-| Hold, routed and extracted | slack not negative | +0.59 ps at FF, +11.2 ps at TT, +21.6 ps at SS | sign-off `slack`, release run, bc6e787 |
-| Network input delay, from the mean `clk` arrival | 560 ps | worst setup slack +359.3 ps at SS (`u_net_rx/in_flit[50]`) | `make paths` on the release run's database and sign-off parasitics (runs/paths_release_1_2.rst), bc6e787 |
-| Network output delay | 560 ps | worst setup slack +230.3 ps at SS (`net_tx_flit[102]`) | same |
-| DAC port output delay | 440 ps | worst setup slack +457.7 ps at SS (`dac1_data[14]`) | same |
-| ADC input delay, from the mean arrival of each array clock | 1.0 ns | worst setup slack +1139.0 ps (`adc0_*`) and +1163.4 ps (`adc1_*`) at SS | same |
-| Array clocks at SS | 2.5 ns | setup +981.0 ps (`adc0_clk`), +833.1 ps (`adc1_clk`) | ECO stage, flow's extraction, release run, bc6e787 |
-| Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | sign-off `bench`, release run, bc6e787 |
-| Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 17 of 17 bench items in 12 runs; 100% of lines and of branches; 100% of mutants and of control mutants | sign-off `bench`, `coverage`, `mutants`, release run, bc6e787 |
-| Bench on the netlists | every run passes | pass on the synthesized and on the final netlist | sign-off `gatesim`, release run, bc6e787 |
-| Resets change only at clock edges | every synchronized reset | pass, 129 changes on the second edge of their own clock | `make test-resets`, 5989d03 and in CI |
-| Core clock insertion delay at SS | 350 ps | 305.9 ps after the tree (estimate); **360.7 ps routed and extracted, missed** | `make check-clock-tree`, `make check-clock-tree-routed`, release run, bc6e787 |
-| Core clock skew at SS (latest late less earliest early) | 80 ps | 76.7 ps after the tree (estimate); **125.1 ps routed and extracted, missed** | same checks |
-| Clock-pin slew at TT | 60 ps | 58.3 ps, no pin over | sign-off `clocks`, release run, bc6e787 |
-| Port registers against the mean `clk` arrival | sign-off's bound (62.5 ps) | 31.3 ps at SS | sign-off `clocks`, release run, bc6e787 |
-| Slew, capacitance, fanout | the Liberty's and the SDC's | **slew 320.8 ps at SS and 323.5 ps at FF on three clock-gate SE pins, missed**; capacitance 15.79 fF worst against 23.04 fF; fanout not limited | sign-off `electrical`, release run, bc6e787 |
-| Static IR drop per rail | 3% | 1.42% on VDD (8.94 mV), 1.14% on VSS (7.18 mV) | sign-off `ir`, release run, bc6e787 |
-| Power at SS on the workload | (reported) | 27.72 mW: clock tree 4.23, registers 6.46, logic 5.66, SRAMs 11.36, of which leakage 0.94 | sign-off `power`, release run, bc6e787 |
-| SLVT instances | 0 | 0 at synthesis, placement, clock tree, final stage and ECO | `make check-vt`, release run, bc6e787 |
-| Starting utilization | 54% | 53.72% after rounding to whole rows | `make check-utilization`, release run, bc6e787 |
-| Standard cells | bar 150,000 (planned size corrected to the count at freeze) | 96,078 at synthesis | sign-off `size`, release run, bc6e787 |
-| Die outline | 36,190 to 36,200 um2 | 36,195 um2 (231.93 x 156.06 um) | sign-off `placement`, `goals`, release run, bc6e787 |
-| Routing | no violation | 0 after the ECO's detailed route; 848,527 um of wire, 1,255,089 vias | ECO stage and sign-off `routing`, release run, bc6e787 |
-| DRC | no class beyond a stock block's | no violation | sign-off `drc`, release run, bc6e787 |
-| LVS, equivalence, RTL match, crossings, structure | pass | pass | sign-off, release run, bc6e787 |
-| Scan chains | 16 | 16 chains restitched by clock leaf (14 on `clk`, one on each array clock); shift simulation of the restitched netlist passes on every chain | `make check-scan-shift`, release run, bc6e787 |
-| No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | `make check-four-state`, release run, bc6e787 |
-| Hand-off views | LEF, Liberty and SDC usable alone; model ports within 10 ps of the netlist | pass: LEF, stand-alone SDC and port timing at SS and at FF | `make views-check`, release run, bc6e787 |
+| Core clock setup at SS, routed and extracted, 5% OCV, 40 ps uncertainty | 1.25 ns, slack not negative | +13.4 ps | sign-off `slack`, release run, 5665971 |
+| Hold, routed and extracted | slack not negative | +0.57 ps at FF, +11.7 ps at TT, +18.5 ps at SS | sign-off `slack`, release run, 5665971 |
+| Network input delay, from the mean `clk` arrival | 560 ps | worst setup slack +359.5 ps at SS (`u_net_rx/in_flit[50]`) | `make paths` on the release run's database and sign-off parasitics (runs/paths_release_1_3.rst), 5665971 |
+| Network output delay | 560 ps | worst setup slack +263.7 ps at SS (`net_tx_flit[94]`) | same |
+| DAC port output delay | 440 ps | worst setup slack +455.7 ps at SS (`dac1_data[14]`) | same |
+| ADC input delay, from the mean arrival of each array clock | 1.0 ns | worst setup slack +1136.9 ps (`adc0_*`) and +1163.4 ps (`adc1_*`) at SS | same |
+| Array clocks at SS | 2.5 ns | setup +979.5 ps (`adc0_clk`), +834.3 ps (`adc1_clk`) | ECO stage, flow's extraction, release run, 5665971 |
+| Sustained rate | at most 88 core cycles a MVM | 79.89 cycles (`bench_mvm_cycles`) | sign-off `bench`, release run, 5665971 |
+| Bench, coverage and mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 17 of 17 bench items in 12 runs; 100% of 1,418 lines and 716 branches; 30 of 30 mutants and 20 of 20 control mutants | sign-off `bench`, `coverage`, `mutants`, release run, 5665971 |
+| Bench on the netlists | every run passes | pass on the synthesized and on the final netlist, from seed1, seed2, seed3 and ones | sign-off `gatesim`, release run, 5665971 |
+| Resets change only at clock edges | every synchronized reset | pass, 129 changes on the second edge of their own clock | `make test-resets` in the clone of the release run, 5665971, and in CI |
+| Core clock insertion delay at SS | 350 ps | 305.9 ps after the tree (estimate); **351.0 ps routed and extracted, missed** | `make check-clock-tree`, `make check-clock-tree-routed`, release run, 5665971 |
+| Core clock skew at SS (latest late less earliest early) | 80 ps | 76.7 ps after the tree (estimate); **104.2 ps routed and extracted, missed** | same checks |
+| Clock-pin slew at TT | 60 ps | 57.5 ps, no pin over | sign-off `clocks`, release run, 5665971 |
+| Port registers against the mean `clk` arrival | sign-off's bound (62.5 ps) | 23.2 ps at SS | sign-off `clocks`, release run, 5665971 |
+| Slew, capacitance, fanout | the Liberty's and the SDC's | slew 286.3 ps at SS and 284.5 ps at FF against 320 ps; capacitance 15.48 fF worst against 23.04 fF; fanout not limited | sign-off `electrical`, release run, 5665971 |
+| Static IR drop per rail | 3% | 1.42% on VDD (8.94 mV), 1.14% on VSS (7.17 mV) | sign-off `ir`, release run, 5665971 |
+| Power at SS on the workload | (reported) | 27.71 mW: clock tree 4.24, registers 6.45, logic 5.66, SRAMs 11.36, of which leakage 0.94 | sign-off `power`, release run, 5665971 |
+| SLVT instances | 0 | 0 at synthesis, placement, clock tree, final stage and ECO | `make check-vt`, release run, 5665971 |
+| Starting utilization | 54% | 53.72% after rounding to whole rows | `make check-utilization`, release run, 5665971 |
+| Standard cells | bar 150,000 (planned size corrected to the count at freeze) | 96,078 at synthesis | sign-off `size`, release run, 5665971 |
+| Die outline | 36,190 to 36,200 um2 | 36,195 um2 (231.93 x 156.06 um) | sign-off `placement`, `goals`, release run, 5665971 |
+| Routing | no violation | 0 after the ECO's detailed route; 847,722 um of wire, 1,252,647 vias | ECO stage and sign-off `routing`, release run, 5665971 |
+| DRC | no class beyond a stock block's | no violation | sign-off `drc`, release run, 5665971 |
+| Power grid, LVS, equivalence, RTL match, crossings, structure | pass | pass | sign-off, release run, 5665971 |
+| Scan chains | 16 | 16 chains restitched by clock leaf (14 on `clk`, one on each array clock); shift simulation of the restitched netlist passes on every chain | `make check-scan-shift`, release run, 5665971 |
+| No control output unknown after each reset (four-state simulation) | none unknown | none unknown in 641 checks on the synthesized netlist | `make check-four-state`, release run, 5665971 |
+| Hand-off views | LEF, Liberty and SDC usable alone; model ports within 10 ps of the netlist | pass: LEF, stand-alone SDC and port timing at SS and at FF, 0 of 1,387 checks outside 10 ps | `make views-check`, release run, 5665971 |
 
 ## Sign-off
 
@@ -158,17 +139,34 @@ not measure (starting utilization, zero SLVT at every stage, insertion delay and
 No item is a fault of the command itself, so there is no `tool:` row.
 
 `make signoff` runs the sign-off command and the own checks and fails if either fails.
-signoff/pending holds one row, the project's own `clock_tree` check. The `grid`,
-`routing`, `ir` and `lvs` failures of the last finished run (c836cfc) have no rows:
-a833d18 mends their cause, and until a whole run shows it, `make signoff` at the head
-reports them as failed checks if they recur. Release 1.2's run failed on `electrical`
-and on the routed clock check.
+signoff/pending holds one row, the project's own `clock_tree` check, which fails in the
+release 1.3 run with 351.0 ps and 104.2 ps. The sign-off command passed every check in
+that run, so it has no row.
 The runs before the release are in runs/table.csv.
 
 The first whole run from a clean checkout (runs/release.rst, `make signoff` at c0f3fbe)
 was at first called release 1.0. It ended SIGNOFF FAIL and then SIGNOFF OPEN with ir,
 drc, slack, clocks, electrical and record open, and its RTL lacks the change below.
 Release 1.0 is the commit described above, which supersedes it.
+
+## Changes in release 1.3
+
+- `make eco` runs two sessions. The first balances the clock by size steps that the
+  session times on the final stage's extraction, repairs slew 20% under each limit, then
+  setup and hold, and routes every signal net again. The second reads the extraction of
+  that route. It balances the clock again, removes the delay buffer ahead of each cell
+  still late where the skew does not grow, sizes up the drivers of pins over 310 ps and
+  splits each net that it cannot mend so, repairs hold with 6 ps of margin, routes every
+  signal net again and extracts. While pins stay over 310 ps or hold at FF is negative it
+  does this once more, and it stops the stage without a database if any pin is over its
+  slew limit. In the release run one pass served.
+- A trunk, spoke, branch or leaf cell that moves in legalization gets its former size,
+  place and orientation back, so that a cell put back at its old place stands in that
+  row's orientation. Without the orientation, a leaf buffer put back from a flipped row
+  laid its `VDD` pin on the `VSS` rail.
+- The bench adds a case to `reset_core`: `rst_n` while core 1's receive engine retries
+  words that the bank refuses (doc/design_review.rst, Reset cases; runs/bad_inputs.rst,
+  Receive engine state at `rst_n`). The release run's `bench` and `gatesim` pass it.
 
 ## Changes in release 1.2
 
@@ -277,7 +275,7 @@ check of its own where `signoff` has one.
 | `make gds` | Global and detailed routing, fill and the stream-out to `build/flow/final/huasco_tile.gds` |
 | `make views` | LEF abstract, SS and FF Liberty (one corner a session, port arcs timed again with the sign-off derates), netlist, SPEF, stand-alone SDC and the Vt mix of every stage, in `build/flow/views` |
 | `make views-check` | Checks the LEF against the GDS and the pin plan, loads the SDC alone with the kit's views, and compares every port of each model with the netlist |
-| `make eco` | The timing ECO on the routed database in two sessions (Work after release 1.2), fill and its own stream-out |
+| `make eco` | The timing ECO on the routed database in two sessions (Changes in release 1.3), fill and its own stream-out |
 | `make check-targets` | Own checks of the targets that `signoff` does not measure: starting utilization, zero SLVT at every stage, insertion delay and skew after the tree and on the routed database |
 | `make check-scan-shift` | Flushes a pattern through each of the 16 restitched scan chains |
 | `make check-four-state` | A four-state Icarus simulation of the synthesized netlist: no control output unknown after each reset |
